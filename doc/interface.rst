@@ -10,14 +10,14 @@ the reference model. Cycle and edge numbers refer to rising edges of ``clk``.
 Parameters
 ----------
 
-================  =======  ================================================
-Parameter         Default  Meaning
-================  =======  ================================================
-``WINDOW_DEPTH``  40       window entries, even, 32 to 48
-``CLASS_CREDITS`` 8        credits of each class after core reset, 1 to 15
-``PENDING_MEM``   12       memory entries that may wait for a tag at once
-``PENDING_SFU``   8        SFU entries that may wait for a tag at once
-================  =======  ================================================
+=================  =======  ================================================
+Parameter          Default  Meaning
+=================  =======  ================================================
+``WINDOW_DEPTH``   40       window entries, even, 32 to 48
+``CLASS_CREDITS``  8        credits of each class after core reset, 1 to 15
+``PENDING_MEM``    12       memory entries that may wait for a tag at once
+``PENDING_SFU``    8        SFU entries that may wait for a tag at once
+=================  =======  ================================================
 
 Ports
 -----
@@ -178,29 +178,38 @@ Credits
 -------
 
 Each class has a credit count, ``CLASS_CREDITS`` after core reset. A pulse on
-``cr_return[c]`` sampled at edge T adds one credit at edge T + 1. A return that
-would take the count above ``CLASS_CREDITS`` is dropped and counted in
-``CREDIT_OVERFLOW``. The count falls by one at each grant edge of its class.
+``cr_return[c]`` sampled at edge T adds one credit at edge T + 1. The count falls
+by one at each grant edge of its class. At an edge with both, the count is
+unchanged. A return that would take the count above ``CLASS_CREDITS`` is dropped
+and counted in ``CREDIT_OVERFLOW``.
 
 Where requests meet
 -------------------
 
-==========================================  ==================================================
-Case                                        Outcome
-==========================================  ==================================================
-two tags for one entry at one edge          only the port of the entry's class clears it, the other is ignored and counted
-the same tag twice, or a tag to a free      ignored and counted, once for each tag
-entry
-a tag sampled before its entry's grant     ignored and counted. The entry waits from its grant edge on
-edge
-a credit return and an issue of one class   the count is unchanged at that edge, and no overflow is counted
-at one edge                                 unless the count was already full before the issue
-a return to a full class                    dropped and counted in ``CREDIT_OVERFLOW``
-a clear and an insert that depends on it    no producer bit is set
-an APB access during core reset             counter reads end with ``apb_pslverr``, ``CLASS_EN`` works
-core reset asserting during a counter read  the read ends with ``apb_pslverr``
-an APB access during APB reset              no access completes. ``apb_pready`` stays low
-==========================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - two tags for one entry at one edge
+     - only the port of the entry's class clears it, the other is ignored and counted
+   * - the same tag twice, or a tag to a free entry
+     - ignored and counted, once for each tag
+   * - a tag sampled before its entry's grant edge
+     - ignored and counted. The entry waits from its grant edge on
+   * - a credit return and an issue of one class at one edge
+     - the count is unchanged at that edge and nothing is dropped, even with the count full
+   * - a return to a full class
+     - dropped and counted in ``CREDIT_OVERFLOW``
+   * - a clear and an insert that depends on it, at one edge
+     - no producer bit is set
+   * - an APB access during core reset
+     - counter reads and writes end with ``apb_pslverr``, ``CLASS_EN`` works
+   * - core reset asserting during a counter read
+     - the read ends with ``apb_pslverr``
+   * - an APB access during APB reset
+     - no access completes. ``apb_pready`` stays low
 
 A pick and a transfer never meet on one entry, because an entry freed at edge F is
 offered to the decode lanes from edge F + 1 and written at F + 2 or later, while
