@@ -102,15 +102,19 @@ high. The decode column must hold valid and the instruction until then.
 
 - Lane 0 carries the older instruction of a pair. ``dec1_ready`` is never high
   without ``dec0_ready``.
-- ``dec0_ready`` is high when at least one entry is free. ``dec1_ready`` is high
-  when a free even entry and a free odd entry exist. Both are registered, so they
-  reflect the free entries of the previous cycle.
-- The lowest-numbered free even entry and the lowest-numbered free odd entry are
-  chosen before the edge. A pair takes the even entry on lane 0 and the odd entry
-  on lane 1. A lone instruction on either lane takes the even entry if one is free
-  and the odd one otherwise.
+- The ready flags are registered. The flags loaded at edge T count the entries
+  free in the cycle that ends at T, less those that the lanes ready at T would
+  take, whether they transfer or not. ``dec0_ready`` is then high when at least one
+  entry is left, and ``dec1_ready`` when an even and an odd entry are left. With
+  exactly one even and one odd entry free and an idle decode column,
+  ``dec1_ready`` is high every other cycle.
+- A transfer at edge T takes the lowest-numbered free entries of the cycle that
+  ends at T. A pair takes the even entry on lane 0 and the odd entry on lane 1. A
+  lone instruction on either lane takes the even entry if one is free and the odd
+  one otherwise.
 - An entry counts as taken from the edge of its transfer. It counts as free again
-  from the edge at which its column clears (see Release).
+  in the cycle after the edge at which its column clears (see Release), so it can
+  be taken at the next edge.
 
 Dependences
 -----------
@@ -211,9 +215,9 @@ Where requests meet
    * - an APB access during APB reset
      - no access completes. ``apb_pready`` stays low
 
-A pick and a transfer never meet on one entry, because an entry freed at edge F is
-offered to the decode lanes from edge F + 1 and written at F + 2 or later, while
-its last payload read is at F + 1 or earlier.
+A pick and a transfer never meet on one entry, because an entry freed at edge F
+transfers at F + 1 at the earliest and is written at F + 2 or later, while its
+last payload read is at F + 1 or earlier.
 
 Resets
 ------

@@ -1,0 +1,191 @@
+Sphene-SCH specification
+========================
+
+Sphene-SCH is the dual-issue warp scheduler of the shader core. Four of them sit in
+each core. It takes up to two decoded instructions a cycle from the decode column,
+holds them in a window of ``WINDOW_DEPTH`` entries, tracks register and memory
+dependences in an entry-by-entry dependence matrix, and issues the oldest ready
+pair of distinct function-unit classes to the operand collectors. The peak rate is
+two issues per cycle, 1.6 billion per second at 800 MHz.
+
+The block is one flat level, ``sphene_sch``, in ASAP7. The ports, fields,
+registers and the outcome of every contention case are in :doc:`interface`. This
+document covers the structure, the pipeline, clocking, test, the floorplan and the
+budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Job
+   * - lane input
+     - lane registers, the pre-selected even and odd free entries, ``dec*_ready``
+   * - insert
+     - same-warp compares against live entries and the other lane, new dependence
+       and age rows, entry fields, per-entry class one-hot and bank read counts
+   * - dependence matrix
+     - ``W`` x ``W`` producer bits, row OR, column clear
+   * - age matrix and select
+     - age bits, eligibility, pick 0 and pick 1, grants
+   * - release
+     - latency countdowns, tag waiting, writeback decode, entry free, pending counts
+   * - credits
+     - four class counters
+   * - payload
+     - twelve macro wrappers, falling-edge write and read registers, bank mux
+   * - issue
+     - issue registers
+   * - APB and counters
+     - ``CLASS_EN``, core counters, snapshot handshake, synchronizers
+
+The window follows the matrix instruction queue of the thesis on matrix instruction
+queues (Chapter 2, the matrix IQ and its Table 2.5), without the compressed form of
+its later chapters. An entry is ready when its row ORs to zero, so wakeup needs no tag compare.
+
+Pipeline
+--------
+
+Edges are counted from E0, the edge at which the decode handshake completes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge or cycle
+     - Action
+   * - before E0
+     - the lowest free even and odd entries are chosen and registered, so
+       ``dec*_ready`` comes from flip-flops
+   * - E0
+     - lane registers take the instruction and warp. The chosen entries become
+       the instruction's entries and count as taken
+   * - cycle 1
+     - compares against live entries and the other lane, new rows built and
+       masked by this cycle's column clears. At mid-cycle, falling-edge registers
+       take the payload, row and write enables of both banks
+   * - E1
+     - entry fields, dependence and age rows written. Payload written into both
+       copies of its bank
+   * - cycle 2
+     - row OR, eligibility, pick 0, pick 1, column clears of latency-1 picks
+   * - E2
+     - grants registered, credits and pending counts updated, latency-1 columns
+       cleared. At mid-cycle, falling-edge registers take the read rows
+   * - E3
+     - macros read. Data arrives about 220 ps later, through the bank mux
+   * - E4
+     - issue registers loaded, ``iss*_valid`` high in the next cycle
+   * - E5
+     - the operand collector samples the issue
+
+An instruction leaves five cycles after it enters. The specification's limit is
+six, so one stage could still be added if timing needs it.
+
+The loop that must close in one cycle is row OR, eligibility, pick 0, pick 1 with
+the class and bank rules, the grant and the column clear back into every row. A
+single-cycle integer consumer is then picked in the cycle after its producer.
+
+Dependences and release
+-----------------------
+
+The insert unit compares each new instruction with the live entries of its own
+warp. Besides true dependences it also orders anti and output dependences, because
+a younger writer that issued first would corrupt an older reader or writer of the
+same register. Memory instructions of one warp are ordered whenever one of them is
+a store, because loads and stores carry no addresses here and a load must not pass
+an older store to the same address.
+
+A store, like every instruction that returns no tag, clears its column after its
+latency field. Only loads and transcendentals wait for a writeback tag. Each of the
+memory and SFU classes counts its waiting entries and stops issuing at
+``PENDING_MEM`` or ``PENDING_SFU``. This bounds how many entries outstanding loads
+can hold, and with it how far the free entries can lean to one parity.
+
+Payload memories
+----------------
+
+Twelve ``fakeregfile_32x46`` macros hold the 138-bit payload: three slices of 46
+bits, two banks by entry parity and two copies, one for each issue lane. A pair of
+inserts always has one even and one odd entry, so each bank takes at most one write
+a cycle and each copy one read. The row is the entry index divided by two.
+``wmask_in`` is tied high.
+
+Every macro input comes from a falling-edge register. The macro needs 50 ps of hold
+at its clock pin, and half a cycle gives that margin without hold buffers. The
+macro has only a typical Liberty view, so its delays are derated by 10%.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - port
+     - 1.25 ns
+     - 10 ns
+   * - ``pclk``
+     - port
+     - 10 ns, asynchronous to ``clk``
+     - not used, its registers run on ``clk``
+
+Each reset has a synchronizer with asynchronous assertion and synchronous release
+into its own domain. All other registers reset synchronously from that output, so
+every other register is a plain scannable flip-flop. ``rst_n`` is synchronized into
+the ``pclk`` domain as well, so that a counter read can end in ``apb_pslverr`` when
+core reset cuts its handshake short.
+
+The ``CLASS_EN`` bits cross into ``clk`` through two-flop synchronizers. They are
+static in normal use. A counter value crosses into ``pclk`` as held data, qualified
+by the synchronized acknowledge of a four-phase handshake.
+
+Clock gates sit behind a wrapper around the kit's integrated clock gate, on the
+entry field registers, the lane registers and the issue registers. Their test
+enable is ``scan_en``.
+
+Test
+----
+
+Sign-off modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(``test_mode`` = 1, ``scan_en`` = 1). In test mode a clock mux behind a wrapper
+moves the APB registers onto ``clk``, so every chain shifts on one clock, and the
+reset synchronizers are bypassed. Flip-flops are swapped for scan flip-flops after
+the floorplan and stitched by location after the first global placement into eight
+chains whose lengths differ by one flop at most. Each chain puts its falling-edge
+registers first. Only the reset synchronizers' flip-flops stay out of the chains.
+
+Floorplan
+---------
+
+The outline is derived from the first synthesis as (cell area after scan plus the
+macros' 1,226 um2) divided by 0.46, with width to height 1.4.
+
+- The 586 lane pins lie on the south edge in the bit-sliced order of
+  ``pins/south.csv``. The macros sit about 10 um above that edge in three slice
+  groups, slice 1, slice 0 and slice 2 from west to east, so each payload slice runs
+  straight north from its pins into its macros.
+- Each slice group holds four macros. The two copy-0 macros face each other across
+  a channel (even bank mirrored with pins east, odd bank unmirrored with pins west),
+  which holds lane 0's bank mux and the shared write registers. The copy-1 pair does
+  the same for lane 1.
+- The dependence and age matrices get a guide region in the centre, sized for
+  about 50% cell density, so that row OR trees run along rows and column clears
+  along columns. The rest of the band above the macros takes the entry fields,
+  release and credits.
+- Writeback tags and credits enter on the west edge. APB, clocks, resets and test
+  pins enter on the north edge, where the APB registers sit.
+- Signals use M1 to M7. Power uses M1 and M2 rails under the rows and an M8 and M9
+  mesh whose M9 straps are the block's supply pins. An M9 strap runs over every
+  macro with via stacks down to its M4 supply stripes. No power strap runs on M3 to
+  M7.
+
+The block is one flat level, so flat timing across a hierarchy has nothing to add
+to the sign-off timing of this level.
