@@ -13,7 +13,7 @@ Parameters
 =================  =======  ================================================
 Parameter          Default  Meaning
 =================  =======  ================================================
-``WINDOW_DEPTH``   40       window entries, even, 32 to 48
+``WINDOW_DEPTH``   48       window entries, even, 32 to 48
 ``CLASS_CREDITS``  8        credits of each class after core reset, 1 to 15
 ``PENDING_MEM``    12       memory entries that may wait for a tag at once
 ``PENDING_SFU``    8        SFU entries that may wait for a tag at once

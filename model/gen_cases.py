@@ -7,10 +7,13 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from sphene_model import (  # noqa: E402
-    FMA, INT, SFU, MEM, HEADER, OPAQUE_BITS, Case, StimInstr, decode, encode,
+    FMA, INT, SFU, MEM, HEADER, OPAQUE_BITS, Case, Params, StimInstr, decode, encode,
     format_stim, run_case,
 )
 
+PARAMS = Params()
+DEPTH = PARAMS.window_depth
+TOP_TAG = 63  # six-bit tag
 MAX_CYCLES = 400
 END_MARGIN = 12
 INDEX_BITS = 16  # instruction number in the low opaque bits keeps every payload distinct
@@ -48,7 +51,7 @@ class Builder:
 
     def run(self):
         self.case.end = MAX_CYCLES - 1
-        return run_case(self.case)
+        return run_case(self.case, PARAMS)
 
     def finish(self):
         result = self.run()
@@ -61,7 +64,7 @@ class Builder:
         self.case.end = max([last] + injected) + END_MARGIN
         if self.case.end >= MAX_CYCLES:
             raise AssertionError(f"{self.name}: {self.case.end} cycles")
-        result = run_case(self.case)
+        result = run_case(self.case, PARAMS)
         for check in self.checks:
             check(result)
         return result
@@ -171,10 +174,20 @@ def case_stores():
     builder.add(MEM, 4, sources=(1, 2), warp=2)
     builder.add(INT, 1, dst=1, sources=(3,), warp=2)
     builder.add(FMA, 1, dst=2, sources=(4,), warp=2, gap=2)
-    builder.note("store loop of 50 iterations in warp 3, 100 instructions through the 40-entry window")
-    for iteration in range(50):
+    iterations = DEPTH * 5 // 4
+    builder.note(f"store loop of {iterations} iterations in warp 3, {2 * iterations} instructions "
+                 f"through the {DEPTH}-entry window")
+    for iteration in range(iterations):
         builder.add(MEM, 1 + iteration % 3, sources=(4, 5), warp=3, gap=6 if iteration == 0 else 0)
         builder.add(INT, 1, dst=4, sources=(6,), warp=3)
+
+    # the loop must fill the window and then reuse its entries
+    def wraps(result):
+        if result.peak_occupancy != DEPTH:
+            raise AssertionError("stores: the window never fills")
+        if {record[2] for record in result.issues} != set(range(DEPTH)):
+            raise AssertionError("stores: the loop does not reach every entry")
+    builder.checks.append(wraps)
     return builder
 
 
@@ -207,9 +220,12 @@ def case_tags():
     builder.note("a load with latency field 7 whose tag comes one edge after issue")
     quick = builder.add(MEM, 7, dst=7, warp=2, gap=4, tagdelay=1)
     builder.add(INT, 1, dst=8, sources=(7,), warp=2)
-    builder.note("long loads that are waiting while bad tags arrive")
+    # Each long load after the sixth takes the next even entry up, so a deeper window
+    # needs more of them before one sits where its tag plus 32 is above the window.
+    long_count = max(6, (DEPTH - 30) // 2 + 1)
+    builder.note(f"{long_count} long loads that are waiting while bad tags arrive")
     long_loads = []
-    for number in range(6):
+    for number in range(long_count):
         long_loads.append(builder.add(MEM, 1, dst=20 + number, warp=4 + number,
                                       gap=3 if number == 0 else 0, tagdelay=40))
         builder.add(INT, 1, dst=30 + number, sources=(20 + number,), warp=4 + number)
@@ -217,8 +233,8 @@ def case_tags():
     held = builder.add(MEM, 1, dst=40, sources=(20,), warp=4, tagdelay=3)
     builder.add(FMA, 1, dst=41, sources=(40,), warp=4)
     builder.note("transcendental that a memory tag must not clear")
-    slow_sfu = builder.add(SFU, 1, dst=50, warp=12, tagdelay=30)
-    builder.add(INT, 1, dst=51, sources=(50,), warp=12)
+    slow_sfu = builder.add(SFU, 1, dst=50, warp=15, tagdelay=30)
+    builder.add(INT, 1, dst=51, sources=(50,), warp=15)
 
     first = builder.run()
     issued = {record[5]: record for record in first.issues}
@@ -246,12 +262,14 @@ def case_tags():
     # wrong port, above the window and to a free entry, while the long loads wait
     window_edge = issue_at[long_loads[-1]] + 1
     inject(window_edge, "sfu", tag_of[long_loads[1]])
-    aliased = tag_of[long_loads[2]] + 32
-    inject(window_edge, "mem", aliased if 40 <= aliased <= 63 else 63)
-    inject(window_edge + 1, "mem", 63)
-    inject(window_edge + 2, "mem", 40)
+    aliased = max(tag_of[index] for index in long_loads) + 32
+    if not DEPTH < aliased < TOP_TAG:
+        raise AssertionError("tags: no waiting load whose tag plus 32 is above the window")
+    inject(window_edge, "mem", aliased)
+    inject(window_edge + 1, "mem", TOP_TAG)
+    inject(window_edge + 2, "mem", DEPTH)
     used = {record[2] for record in first.issues}
-    inject(window_edge + 3, "mem", max(set(range(40)) - used))
+    inject(window_edge + 3, "mem", max(set(range(DEPTH)) - used))
 
     # tag for the held load after its transfer and before its grant
     early = inject(grant_at[held] - 1, "mem", tag_of[held], direction=-1)
@@ -308,14 +326,29 @@ def case_credits():
 
 def case_parity():
     builder = Builder("parity", 110)
-    builder.note("20 pairs of a long load on the even entry and an integer on the odd one")
-    for number in range(20):
+    # The tags come back about one window of cycles after the loads issue, while the
+    # integers are still going in one a cycle, so some are left to go in two a cycle.
+    pairs = DEPTH // 2
+    builder.note(f"{pairs} pairs of a long load on the even entry and an integer on the odd one")
+    for number in range(pairs):
         builder.add(MEM, 1, dst=100 + number, sources=(number,), warp=number % 16,
-                    tagdelay=45, creditdelay=1)
+                    tagdelay=DEPTH + 1, creditdelay=1)
         builder.add(INT, 1, dst=130 + number, warp=(number + 8) % 16)
-    builder.note("40 integers offered in pairs: taken one a cycle while only odd entries are free, then two")
-    for number in range(40):
+    builder.note(f"{DEPTH} integers offered in pairs: taken one a cycle while only odd entries "
+                 f"are free, then two")
+    for number in range(DEPTH):
         builder.add(INT if number % 2 else FMA, 1, dst=170 + number, warp=number % 16)
+
+    # every even entry must hold a load before the integers arrive
+    def leans(result):
+        load_entries = {record[2] for record in result.issues if record[5] < 2 * pairs
+                        and record[5] % 2 == 0}
+        if load_entries != set(range(0, DEPTH, 2)):
+            raise AssertionError("parity: the loads do not hold every even entry")
+        lanes = [lane for _, lane, index in result.accepts if index >= 2 * pairs]
+        if lanes[:3] != [0, 0, 0] or 1 not in lanes:
+            raise AssertionError("parity: the integers are not taken one a cycle and then two")
+    builder.checks.append(leans)
     return builder
 
 

@@ -30,7 +30,7 @@ COUNTER_NAMES = (
 
 @dataclass(frozen=True)
 class Params:
-    window_depth: int = 40
+    window_depth: int = 48
     class_credits: int = 8
     pending_mem: int = 12
     pending_sfu: int = 8
@@ -514,6 +514,7 @@ class CaseResult:
     tag_events: dict = field(default_factory=dict)  # (edge, port) -> tag
     credit_events: set = field(default_factory=set)  # (edge, class)
     counters: dict = field(default_factory=dict)
+    peak_occupancy: int = 0
     scheduler: Scheduler | None = None
 
     def accept_cycle(self, index: int) -> int:
@@ -645,6 +646,7 @@ def run_case(case: Case, params: Params = Params()) -> CaseResult:
             raise AssertionError("first instruction not taken at cycle 0")
 
         scheduler.step(inputs)
+        result.peak_occupancy = max(result.peak_occupancy, scheduler.occupancy())
 
         for lane, index in transfers:
             result.accepts.append((edge, lane, index))

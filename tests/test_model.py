@@ -11,6 +11,7 @@ import sphene_model as sm  # noqa: E402
 from sphene_model import FMA, INT, SFU, MEM  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
+DEPTH = sm.Params().window_depth
 CASE_NAMES = ("latency", "chain1", "latencyL", "pairs", "banks", "stores", "memorder", "tags",
               "credits", "parity", "pending", "warfaw")
 
@@ -336,8 +337,8 @@ def test_tag_at_grant_edge_is_taken():
     assert bench.model.counters["IGNORED_TAGS"] == 0
 
 
-@pytest.mark.parametrize("port, tag", [("sfu", 0), ("mem", 1), ("mem", 32), ("mem", 40),
-                                       ("mem", 63), ("mem", 39)])
+@pytest.mark.parametrize("port, tag", [("sfu", 0), ("mem", 1), ("mem", 32), ("mem", DEPTH),
+                                       ("mem", 63), ("mem", DEPTH - 1)])
 def test_bad_tags_are_ignored(port, tag):
     bench = Bench()
     load_and_consumer(bench)
@@ -505,12 +506,22 @@ def test_case_banks():
 
 
 def test_case_stores():
-    _, _, issues = load_case("stores")
+    _, accepts, issues = load_case("stores")
     # latency-4 store granted at 2 clears at 5, its source writers are granted at 6
     assert issues[0][0] == 5 and issues[1][:2] == (9, 0) and issues[2][:2] == (9, 1)
     # first loop iteration: store taken at 10 granted at 12, writer at 13, next store at 14
     assert [issues[index][0] for index in (3, 4, 5, 6, 7)] == [15, 16, 17, 19, 20]
-    assert len(issues) == 103 and max(tag for _, _, tag in issues.values()) == 39
+    # Iteration k is taken as a pair at 10 + k. Its writer is granted at 13, 16, 20 plus
+    # 9 for every three iterations, and its store clears one edge earlier. In the cycle
+    # ending at 43, 33 pairs are in and ten iterations have left, so one odd entry is
+    # free: dec1_ready falls and the store of iteration 34 goes in alone at 44.
+    for iteration in range(34):
+        assert accepts[3 + 2 * iteration] == (10 + iteration, 0)
+        assert accepts[4 + 2 * iteration] == (10 + iteration, 1)
+    assert accepts[71] == (44, 0) and accepts[72][0] > 44
+    # the loop then fills the window, so every entry is used
+    assert len(issues) == 3 + 2 * 60
+    assert {tag for _, _, tag in issues.values()} == set(range(DEPTH))
 
 
 def test_case_memorder():
@@ -531,10 +542,23 @@ def test_case_tags():
     # both tags sampled at 11 clear at 12, both consumers granted at 13
     assert issues[2][0] == 16 and issues[3][0] == 16
     assert issues[5][0] == 17
-    # the held load waits for its own tag at 60 + 3, not the early one at 56
-    assert (56, "mem", issues[18][2]) in stim.tags
-    assert issues[18][0] == 60 and issues[19][0] == 68
-    assert issues[21][0] == 22 + 30 + 5
+    # first long load granted at 12, the second beside the quick load's consumer at 14,
+    # then one a cycle, on entries 6, 8, 10, 0, 2, 4 and upwards from 12
+    long_loads = range(6, 26, 2)
+    assert issues[6][0] == 15
+    assert [issues[index][0] for index in long_loads[1:]] == list(range(17, 26))
+    assert [issues[index][2] for index in long_loads] == [6, 8, 10, 0, 2, 4, 12, 14, 16, 18]
+    # above the window: the first tag past it, the last load's entry plus 32, and 63
+    assert {(26, "mem", 50), (27, "mem", 63), (28, "mem", 48)} <= set(stim.tags)
+    assert (29, "mem", DEPTH - 1) in stim.tags
+    # The held load is granted at 57 beside the first consumer. Its tag is due at 63,
+    # where the loads issued at 23 to 25 hold the port, so it comes at 66 and the
+    # consumer is granted at 68. The early tag at 56 is ignored.
+    assert (56, "mem", issues[26][2]) in stim.tags
+    assert issues[26][:2] == (60, 1) and issues[7][:2] == (60, 0)
+    assert issues[27][0] == 71
+    assert issues[28][0] == 26 and issues[29][0] == 26 + 30 + 5
+    assert sm.run_case(stim).counters["IGNORED_TAGS"] == len(stim.tags) == 9
 
 
 def test_case_credits():
@@ -552,13 +576,19 @@ def test_case_credits():
 
 def test_case_parity():
     _, accepts, issues = load_case("parity")
-    for index in range(40):
+    for index in range(DEPTH):
         assert accepts[index] == (index // 2, index % 2)
-    # every even entry holds a load from edge 19, one transfer a cycle follows
-    for index in range(40, 50):
-        assert accepts[index] == (index - 20, 0)
-    assert accepts[76] == (56, 0) and accepts[77] == (56, 1)
-    assert issues[24][0] == 55  # thirteenth load, after the first tag at 50
+    assert [issues[index][2] for index in range(0, DEPTH, 2)] == list(range(0, DEPTH, 2))
+    # every even entry holds a load from edge 23, one transfer a cycle follows
+    for index in range(48, 84):
+        assert accepts[index] == (index - 24, 0)
+    # Load tags sampled from 54 free entries 0, 2, 4 at 55 to 57, each taken by a lone
+    # integer at the next edge. Those integers clear at their grants, so two even entries
+    # are free in the cycle ending at 59 and pairs go in from 60.
+    for index in range(84, 96, 2):
+        assert accepts[index] == (60 + (index - 84) // 2, 0)
+        assert accepts[index + 1] == (60 + (index - 84) // 2, 1)
+    assert issues[24][:2] == (59, 0)  # thirteenth load, after the first tag at 54
 
 
 def test_case_pending():
