@@ -232,7 +232,12 @@ bypassed and the reset ports drive the domains directly.
   ``CLASS_EN`` keeps its value. ``dec*_ready`` is first high in the cycle after
   the third ``clk`` edge that samples ``rst_n`` high, and a transfer can complete
   at the next edge.
-- APB reset alone (``presetn`` low): ``apb_pready`` falls at once. ``CLASS_EN``
+- Core reset is seen on the APB side through its own synchronizer, so a counter
+  read that starts within two ``pclk`` edges after ``rst_n`` rises still ends with
+  ``apb_pslverr``. A counter read whose ``apb_pready`` edge came before core reset
+  asserted completes normally with the value from before the reset.
+- APB reset alone (``presetn`` low): ``apb_pready``, ``apb_prdata`` and
+  ``apb_pslverr`` fall at once. ``CLASS_EN``
   returns to ``0xF`` and the core sees the new value within three ``clk`` cycles.
   Traffic continues.
 - The operand collectors and the memory and SFU pipelines are reset with
@@ -242,10 +247,16 @@ bypassed and the reset ports drive the domains directly.
 APB registers
 -------------
 
-APB accesses follow the APB3 protocol. An access to ``CLASS_EN`` or to an unmapped
-address completes in the first access-phase cycle. A read of a core counter holds
-``apb_pready`` low until a snapshot of the counter has crossed into the ``pclk``
-domain, which takes four to eight ``pclk`` cycles.
+APB accesses follow the APB3 protocol. The address is decoded on all 12 bits, so
+an address that is not word aligned is unmapped. An access to ``CLASS_EN`` or to an
+unmapped address, a write to a counter, and a counter read while core reset is
+seen on the APB side complete in the first access-phase cycle. A read of a core
+counter otherwise holds ``apb_pready`` low until a snapshot of the counter has
+crossed into the ``pclk`` domain. It completes in the fourth ``pclk`` cycle after
+its setup phase, or the fifth when it follows another counter read at once. An
+access whose setup phase falls while the APB reset is being released starts at
+the first edge that sees ``apb_psel`` with no access in progress, and completes
+with wait states.
 
 =======  ===================  ======  =====  ==============================================
 Offset   Name                 Access  Reset  Content

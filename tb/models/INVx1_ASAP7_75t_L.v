@@ -1,0 +1,12 @@
+// Behavioural model of the library's inverter for simulation.
+module INVx1_ASAP7_75t_L (
+    Y,
+    A
+);
+
+  output Y;
+  input A;
+
+  assign Y = ~A;
+
+endmodule
