@@ -20,10 +20,12 @@ module sphene_sch_credits
   logic [ClassCount-1:0] returned;
   logic [ClassCount-1:0] full;
   logic [ClassCount-1:0] dropped;
+  logic [ClassCount-1:0] dropped_reported;
   logic [ClassCount-1:0] tag_open;
   logic [CountWidth-1:0] credit[ClassCount];
   logic [CountWidth-1:0] credit_kept[ClassCount];
   logic [CountWidth-1:0] credit_taken[ClassCount];
+  logic [ClassCount-1:0] has_credit;  // count above zero, kept beside the count
 
   // RETURN PORT REGISTER
   always_ff @(posedge clk) begin
@@ -55,19 +57,36 @@ module sphene_sch_credits
     end
   end
 
+  // The above-zero flag is a register of its own, so eligibility starts from a flop
+  // and not from a compare of the count.
   always_ff @(posedge clk) begin
     for (int class_index = 0; class_index < ClassCount; class_index++) begin
       if (rst) begin
         credit[class_index] <= CountWidth'(CLASS_CREDITS);
+        has_credit[class_index] <= 1'b1;
       end else if (grant_class[class_index]) begin
         credit[class_index] <= credit_taken[class_index];
+        has_credit[class_index] <= credit_taken[class_index] != '0;
       end else begin
         credit[class_index] <= credit_kept[class_index];
+        has_credit[class_index] <= credit_kept[class_index] != '0;
       end
     end
   end
 
-  assign dropped_credits = 3'(dropped[0]) + 3'(dropped[1]) + 3'(dropped[2]) + 3'(dropped[3]);
+  // DROPPED RETURNS
+  // The grant arrives at the end of the cycle, so the drops are registered here before
+  // they are summed for the counter.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropped_reported <= '0;
+    end else begin
+      dropped_reported <= dropped;
+    end
+  end
+
+  assign dropped_credits = 3'(dropped_reported[0]) + 3'(dropped_reported[1])
+      + 3'(dropped_reported[2]) + 3'(dropped_reported[3]);
 
   // PICK CONDITIONS
   assign tag_open[ClassFma] = 1'b1;
@@ -77,7 +96,7 @@ module sphene_sch_credits
 
   always_comb begin
     for (int class_index = 0; class_index < ClassCount; class_index++) begin
-      class_ok[class_index] = class_en[class_index] && credit[class_index] != '0
+      class_ok[class_index] = class_en[class_index] && has_credit[class_index]
           && tag_open[class_index];
     end
   end

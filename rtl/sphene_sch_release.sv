@@ -155,7 +155,18 @@ module sphene_sch_release
     end
   end
 
-  assign memory_open = memory_pending < MemoryCountWidth'(PENDING_MEM);
-  assign sfu_open = sfu_pending < SfuCountWidth'(PENDING_SFU);
+  // The below-limit flags are registers of their own, so eligibility starts from a
+  // flop and not from a compare of the count.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      memory_open <= 1'b1;
+      sfu_open <= 1'b1;
+    end else begin
+      memory_open <= memory_issue ? memory_added < MemoryCountWidth'(PENDING_MEM)
+          : memory_kept < MemoryCountWidth'(PENDING_MEM);
+      sfu_open <= sfu_issue ? sfu_added < SfuCountWidth'(PENDING_SFU)
+          : sfu_kept < SfuCountWidth'(PENDING_SFU);
+    end
+  end
 
 endmodule

@@ -7,6 +7,8 @@ module sphene_sch_reset_sync (
 );
 
   logic [1:0] release_stage;
+  logic released_rst;
+  logic raw_rst;
 
   // RELEASE STAGES
   always_ff @(posedge clk or negedge rst_n) begin
@@ -18,6 +20,14 @@ module sphene_sch_reset_sync (
   end
 
   // TEST MODE BYPASS
-  assign rst = test_mode ? !rst_n : !release_stage[1];
+  assign released_rst = !release_stage[1];
+  assign raw_rst = !rst_n;
+
+  sphene_sch_test_mux u_bypass (
+      .functional(released_rst),
+      .test      (raw_rst),
+      .test_mode (test_mode),
+      .selected  (rst)
+  );
 
 endmodule
