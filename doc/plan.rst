@@ -86,8 +86,20 @@ An instruction leaves five cycles after it enters. The specification's limit is
 six, so one stage could still be added if timing needs it.
 
 The loop that must close in one cycle is row OR, eligibility, pick 0, pick 1 with
-the class and bank rules, the grant and the column clear back into every row. A
-single-cycle integer consumer is then picked in the cycle after its producer.
+the class and bank rules, and the grant. A single-cycle integer consumer is then
+picked in the cycle after its producer. Three things keep the rest out of that loop:
+
+- A column clear is registered once per column at its edge. In the next cycle the
+  registered clears mask their columns out of every row OR, and at the following
+  edge they are written into the matrix bits. The clear's fanout across all rows is
+  therefore a path of its own. The entry is written again two edges after its clear
+  at the earliest, so no new bit of that entry meets the late write.
+- A grant is registered at its edge and taken off its class's credit count, or
+  added to its pending-tag count, one edge later. The flags that eligibility reads
+  (a credit is left, the pending count is below its limit) are flip-flops for each
+  value of that registered grant, so eligibility starts with one select.
+- Per-entry class one-hot and bank read counts are computed at insert, so pick 1
+  needs only pick 0's class and counts, selected by its one-hot grant.
 
 Dependences and release
 -----------------------

@@ -15,17 +15,20 @@ module sphene_sch_credits
     output logic [2:0]            dropped_credits
 );
 
-  localparam int CountWidth = $clog2(CLASS_CREDITS + 1);
+  // One value above the limit is held for a cycle, when a return meets a grant on a
+  // full count.
+  localparam int CountWidth = $clog2(CLASS_CREDITS + 2);
 
   logic [ClassCount-1:0] returned;
-  logic [ClassCount-1:0] full;
+  logic [ClassCount-1:0] granted;     // grant of the last edge, not yet taken off the count
+  logic [ClassCount-1:0] above_zero;  // count above zero
+  logic [ClassCount-1:0] above_one;   // count above one
+  logic [ClassCount-1:0] has_credit;
   logic [ClassCount-1:0] dropped;
-  logic [ClassCount-1:0] dropped_reported;
   logic [ClassCount-1:0] tag_open;
   logic [CountWidth-1:0] credit[ClassCount];
-  logic [CountWidth-1:0] credit_kept[ClassCount];
-  logic [CountWidth-1:0] credit_taken[ClassCount];
-  logic [ClassCount-1:0] has_credit;  // count above zero, kept beside the count
+  logic [CountWidth-1:0] credit_now[ClassCount];
+  logic [CountWidth-1:0] credit_next[ClassCount];
 
   // RETURN PORT REGISTER
   always_ff @(posedge clk) begin
@@ -37,56 +40,55 @@ module sphene_sch_credits
   end
 
   // COUNTERS
-  // A return and a grant of one class at one edge leave the count as it is, full or
-  // not. A return to a full count without a grant is dropped and counted. Both
-  // outcomes are formed ahead, so the late grant only selects.
+  // The grant comes at the end of the pick loop, so it is only registered at its edge
+  // and taken off the count one edge later. The credits of a class are the count less
+  // that grant, and never more than CLASS_CREDITS. A return and a grant at one edge
+  // therefore leave the credits as they were, full or not, and a return to a full
+  // class without a grant is dropped.
   always_comb begin
     for (int class_index = 0; class_index < ClassCount; class_index++) begin
-      full[class_index] = credit[class_index] == CountWidth'(CLASS_CREDITS);
-      dropped[class_index] = returned[class_index] && full[class_index] && !grant_class[class_index];
-      if (returned[class_index] && !full[class_index]) begin
-        credit_kept[class_index] = credit[class_index] + CountWidth'(1);
+      credit_now[class_index] = credit[class_index] - CountWidth'(granted[class_index]);
+      dropped[class_index] = credit_now[class_index] > CountWidth'(CLASS_CREDITS);
+      if (dropped[class_index]) begin
+        credit_next[class_index] = CountWidth'(CLASS_CREDITS) + CountWidth'(returned[class_index]);
       end else begin
-        credit_kept[class_index] = credit[class_index];
-      end
-      if (returned[class_index]) begin
-        credit_taken[class_index] = credit[class_index];
-      end else begin
-        credit_taken[class_index] = credit[class_index] - CountWidth'(1);
+        credit_next[class_index] = credit_now[class_index] + CountWidth'(returned[class_index]);
       end
     end
   end
 
-  // The above-zero flag is a register of its own, so eligibility starts from a flop
-  // and not from a compare of the count.
   always_ff @(posedge clk) begin
     for (int class_index = 0; class_index < ClassCount; class_index++) begin
       if (rst) begin
         credit[class_index] <= CountWidth'(CLASS_CREDITS);
-        has_credit[class_index] <= 1'b1;
-      end else if (grant_class[class_index]) begin
-        credit[class_index] <= credit_taken[class_index];
-        has_credit[class_index] <= credit_taken[class_index] != '0;
+        above_zero[class_index] <= 1'b1;
+        above_one[class_index] <= CLASS_CREDITS > 1;
       end else begin
-        credit[class_index] <= credit_kept[class_index];
-        has_credit[class_index] <= credit_kept[class_index] != '0;
+        credit[class_index] <= credit_next[class_index];
+        above_zero[class_index] <= credit_next[class_index] > CountWidth'(0);
+        above_one[class_index] <= credit_next[class_index] > CountWidth'(1);
       end
     end
   end
 
-  // DROPPED RETURNS
-  // The grant arrives at the end of the cycle, so the drops are registered here before
-  // they are summed for the counter.
   always_ff @(posedge clk) begin
     if (rst) begin
-      dropped_reported <= '0;
+      granted <= '0;
     end else begin
-      dropped_reported <= dropped;
+      granted <= grant_class;
     end
   end
 
-  assign dropped_credits = 3'(dropped_reported[0]) + 3'(dropped_reported[1])
-      + 3'(dropped_reported[2]) + 3'(dropped_reported[3]);
+  // Each flag is a flop, so eligibility starts with one select and no compare.
+  always_comb begin
+    for (int class_index = 0; class_index < ClassCount; class_index++) begin
+      has_credit[class_index] = granted[class_index] ? above_one[class_index] : above_zero[class_index];
+    end
+  end
+
+  // DROPPED RETURNS
+  // A drop shows one edge after the return that caused it.
+  assign dropped_credits = 3'(dropped[0]) + 3'(dropped[1]) + 3'(dropped[2]) + 3'(dropped[3]);
 
   // PICK CONDITIONS
   assign tag_open[ClassFma] = 1'b1;

@@ -9,6 +9,18 @@ module sphene_sch_dep_matrix #(
     output logic [WINDOW_DEPTH-1:0]      row_busy       // some producer bit set
 );
 
+  logic [WINDOW_DEPTH-1:0] cleared;  // columns cleared at the last edge
+
+  // DEFERRED COLUMN CLEAR
+  // A clear comes at the end of the pick loop. It is registered once per column at its
+  // edge, masked out of every row OR in the next cycle, and written into the bits at the
+  // following edge, so its fanout across the rows is not part of the loop. The column's
+  // entry is written again two edges after the clear at the earliest, so no new bit of
+  // that entry can be lost to the late write.
+  always_ff @(posedge clk) begin
+    cleared <= column_clear;
+  end
+
   // No bit is reset. A row is written whole at insert, and a free entry's column
   // is never set in a new row, so stale bits of free entries are never read.
   for (genvar row = 0; row < WINDOW_DEPTH; row++) begin : g_row
@@ -31,16 +43,15 @@ module sphene_sch_dep_matrix #(
           end
         end
 
-        // The clear comes last, since it ends the pick loop.
         always_ff @(posedge clk) begin
-          producer <= kept && !column_clear[column];
+          producer <= kept && !cleared[column];
         end
 
         assign producers[column] = producer;
       end
     end
 
-    assign row_busy[row] = |producers;
+    assign row_busy[row] = |(producers & ~cleared);
   end
 
 endmodule

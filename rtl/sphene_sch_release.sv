@@ -46,12 +46,16 @@ module sphene_sch_release
   logic sfu_return;
   logic memory_issue;
   logic sfu_issue;
+  logic memory_issued;     // tag waiter granted at the last edge, not yet counted
+  logic sfu_issued;
+  logic memory_below;      // count below the limit
+  logic memory_below_one;  // count below the limit less one
+  logic sfu_below;
+  logic sfu_below_one;
   logic [MemoryCountWidth-1:0] memory_pending;
   logic [MemoryCountWidth-1:0] memory_kept;
-  logic [MemoryCountWidth-1:0] memory_added;
   logic [SfuCountWidth-1:0] sfu_pending;
   logic [SfuCountWidth-1:0] sfu_kept;
-  logic [SfuCountWidth-1:0] sfu_added;
 
   assign grant = pick0 | pick1;
 
@@ -137,36 +141,38 @@ module sphene_sch_release
   end
 
   // PENDING TAG COUNTS
-  // The grant arrives late in the cycle, so both sums are formed ahead and it only selects.
+  // The grant comes at the end of the pick loop, so a tag waiter's grant is only
+  // registered at its edge and added to the count one edge later. The entries waiting
+  // are the count plus that grant. Each below-limit flag is a flop of its own for
+  // either value of the registered grant, so eligibility starts with one select.
   assign memory_issue = |(grant & memory_waiter);
   assign sfu_issue = |(grant & sfu_waiter);
-  assign memory_kept = memory_pending - MemoryCountWidth'(memory_return);
-  assign memory_added = memory_kept + MemoryCountWidth'(1);
-  assign sfu_kept = sfu_pending - SfuCountWidth'(sfu_return);
-  assign sfu_added = sfu_kept + SfuCountWidth'(1);
+  assign memory_kept = memory_pending + MemoryCountWidth'(memory_issued) - MemoryCountWidth'(memory_return);
+  assign sfu_kept = sfu_pending + SfuCountWidth'(sfu_issued) - SfuCountWidth'(sfu_return);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       memory_pending <= '0;
       sfu_pending <= '0;
+      memory_issued <= 1'b0;
+      sfu_issued <= 1'b0;
+      memory_below <= 1'b1;
+      memory_below_one <= PENDING_MEM > 1;
+      sfu_below <= 1'b1;
+      sfu_below_one <= PENDING_SFU > 1;
     end else begin
-      memory_pending <= memory_issue ? memory_added : memory_kept;
-      sfu_pending <= sfu_issue ? sfu_added : sfu_kept;
+      memory_pending <= memory_kept;
+      sfu_pending <= sfu_kept;
+      memory_issued <= memory_issue;
+      sfu_issued <= sfu_issue;
+      memory_below <= memory_kept < MemoryCountWidth'(PENDING_MEM);
+      memory_below_one <= memory_kept < MemoryCountWidth'(PENDING_MEM - 1);
+      sfu_below <= sfu_kept < SfuCountWidth'(PENDING_SFU);
+      sfu_below_one <= sfu_kept < SfuCountWidth'(PENDING_SFU - 1);
     end
   end
 
-  // The below-limit flags are registers of their own, so eligibility starts from a
-  // flop and not from a compare of the count.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      memory_open <= 1'b1;
-      sfu_open <= 1'b1;
-    end else begin
-      memory_open <= memory_issue ? memory_added < MemoryCountWidth'(PENDING_MEM)
-          : memory_kept < MemoryCountWidth'(PENDING_MEM);
-      sfu_open <= sfu_issue ? sfu_added < SfuCountWidth'(PENDING_SFU)
-          : sfu_kept < SfuCountWidth'(PENDING_SFU);
-    end
-  end
+  assign memory_open = memory_issued ? memory_below_one : memory_below;
+  assign sfu_open = sfu_issued ? sfu_below_one : sfu_below;
 
 endmodule
