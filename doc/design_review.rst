@@ -1,0 +1,104 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had no part
+in it and worked only from the requirements and the plan. They worked concrete
+cases through it and reported faults that they could show. A second review of the
+plan later added two cases (S1 and S2). Every finding is fixed in the plan or the
+specification, and each row names the directed case (``tests/cases/NAME``), bench
+run (``test=NAME``) or layout run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 25 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A store waited for a writeback tag that never comes. A younger writer of the
+       store's source in the same warp then waited forever, and each store leaked an
+       entry until the window deadlocked.
+     - Only memory and SFU instructions with a destination wait for a tag. Every
+       other instruction, stores included, clears after its latency field.
+     - ``tests/cases/stores`` (a store loop longer than the window), ``test=stores``
+   * - R2
+     - medium
+     - With long load latencies the window filled with issued loads waiting for
+       tags, and other warps' integer and FMA work could not enter.
+     - Pending-tag counts for the memory and SFU classes, with the class not
+       eligible at ``PENDING_MEM`` or ``PENDING_SFU``.
+     - ``tests/cases/pending``, ``test=pending`` (limit never passed, other classes
+       keep issuing)
+   * - R3
+     - low
+     - The plan counted four edges to issue, but the collector takes the issue at
+       E5. Two added stages would break the six-cycle limit.
+     - Five cycles stated. One added stage allowed at most.
+     - ``tests/cases/latency``, ``test=latency`` (accept to issue in five cycles)
+   * - R4
+     - medium
+     - ``dec*_ready`` and ``iss*_valid`` were plain flops, so a transfer or an issue
+       could complete on the edge that applies core reset, and the first APB write
+       after ``presetn`` rose was lost.
+     - Each of ``dec*_ready``, ``iss*_valid`` and ``apb_pready`` is a flop ANDed
+       with the inverted synchronized reset.
+     - ``test=resets`` (each reset alone in mid-traffic with valid held high, an
+       access in the first cycle after each reset ends)
+   * - R5
+     - medium
+     - A counter read during core reset waited on a handshake that the reset holds,
+       and the plan both kept and cleared the counters across core reset.
+     - ``rst_n`` synchronized into the APB domain. A counter access ends with
+       ``apb_pslverr`` during core reset or if it asserts before the snapshot
+       completes. Counters clear on core reset.
+     - ``test=resets`` (counter read during core reset and across its assertion)
+   * - R6
+     - low
+     - With a fixed lane-to-parity mapping and loads held on even entries, the
+       window took one instruction a cycle or none while half empty.
+     - Either lane takes either parity, a lone instruction takes any free entry,
+       and the pending limits of R2 bound the lean.
+     - ``tests/cases/parity``, ``test=parity``
+   * - R7
+     - medium
+     - The matrix guide region of 70 x 45 um held its cells at 68 to 76% density on
+       the critical and congested paths.
+     - Guide region sized from the first synthesis for about 50% density.
+     - placement run record (region density and congestion)
+   * - R8
+     - low
+     - The plan undercounted flip-flops and compare area.
+     - Budgets carry the recount, and the outline is derived at first synthesis.
+     - synthesis run record (cells, flip-flops and area against the plan)
+   * - R9
+     - low
+     - Power straps on M5 over the macros broke the rule that power uses M8 and M9.
+     - M1 and M2 rails, an M8 and M9 mesh, and an M9 strap over each macro with via
+       stacks to its M4 supply stripes.
+     - ``checks/floorplan_check.py`` in CI (supply layers), sign-off grid and drop
+   * - R10
+     - low
+     - The loop budget used a clock-to-output faster than any scan flop of the kit,
+       and in RVT alone the loop misses.
+     - Budget at 70 ps clock-to-output. The loop is built in LVT and SLVT within the
+       28% SLVT cap.
+     - placement timing at SS in the run record, SLVT share check
+   * - S1
+     - high
+     - FMA r1, store r1 to [r2], load r5 from [r2] in one warp: the load shared no
+       register with the store, got no producer bit, and issued before the store.
+     - Memory instructions of one warp are ordered at insert when at least one of
+       the two has no destination.
+     - ``tests/cases/memorder``, bench scoreboard (memory-order producers)
+   * - S2
+     - medium
+     - After a core reset, a tag or credit from before the reset was taken as
+       belonging to the new occupant of a reused entry or class.
+     - Interface rule: ``rst_n`` also resets the operand collectors and the memory
+       and SFU pipelines, and is released only when no earlier tag or credit can
+       still arrive.
+     - ``test=resets`` (the bench's collector drops every return on core reset)

@@ -1,0 +1,7 @@
+run,commit,window_depth,stage,wns_ps,tns_ps,hold_wns_ps,overflow_tracks,drc,cell_area_um2,cells,note
+synth-d40,pre-0aaeea5,40,synthesis,,,,,,4378.7,30144,flow synthesis at depth 40; standard cells only in the area
+synth-d48,0c8e674,48,synthesis,-11.4,-11.4,,,,5523.1,38219,depth chosen
+place-d40-a,pre-0aaeea5,40,global placement,-445.0,-374488.4,,,,4826.8,34366,reset bypass merged into one cell; worst of all groups -3380.7 at the APB outputs
+place-d48-a,0c8e674,48,global placement,-210.7,-104252.7,,1115,,6328.0,44397,no timing repair; credit and pending counts in the pick loop
+place-d48-c,f7e4631,48,global placement,-27.8,-152.0,,,,6328.0,48313,deferred column clear; timing repair at placement
+place-d48-d,f7e4631*,48,global placement,-45.0,-4130.4,,,,6180.5,45030,as place-d48-c with the column clear of 0c8e674 (comparison run)
