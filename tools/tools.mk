@@ -1,0 +1,50 @@
+# THREADS
+# Fixed counts, so that runs repeat exactly.
+SYNTH_THREADS := 8
+PNR_THREADS := 8
+EQ_THREADS := 4
+
+# VERSIONS
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
+EQ_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+
+# LIBRARIES
+# Slow corner of every threshold flavour, then the macro's typical view.
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT := LVT RVT SLVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(LIB_DIR)/fakeregfile_32x46.lib
+
+# SYNTHESIS
+SYNTH_EFFORT := high
+SYNTH_CMD = env FLOW_HOME=$(FLOW_HOME) SYNTH_VT='$(SYNTH_VT)' SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) WINDOW_DEPTH='$(WINDOW_DEPTH)' \
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES)
+
+# PLACE AND ROUTE
+PNR = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+# EQUIVALENCE
+EQ_FILES := tools/eqcheck/sphene_sch.yaml.in tools/eqcheck/strip_ports.py
+# The job runs in the real folder behind build/, with its inputs one folder below,
+# because the checker refuses links and inputs in its working folder.
+EQ_REF_CMD = gatesyn ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	$(if $(WINDOW_DEPTH),-G WINDOW_DEPTH=$(WINDOW_DEPTH)) --remove-port scan_out \
+	--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+EQ_NETLIST_CMD = python3 tools/eqcheck/strip_ports.py $(TOP) scan_out
+EQ_JOB_CMD = sed -e 's|@LIBERTY_FILES@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))|' \
+	-e 's|@THREADS@|$(EQ_THREADS)|' tools/eqcheck/sphene_sch.yaml.in
+EQ_RUN_CMD = eqcheck --config job.yaml
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
