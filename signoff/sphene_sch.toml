@@ -1,0 +1,68 @@
+include = "signoff/sphene_sch.limits.toml"
+design = "design.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+# The kit ships a typical view only, and a model whose ports differ from the LEF.
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["tb/models/fakeregfile_32x46.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.class_enable", "u_apb.snapshot_request", "u_apb.u_counters.snapshot_ack"]
+reason = "class enables, snapshot request and snapshot acknowledge each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snapshot_index"]
+to = ["u_apb.u_counters.snapshot_value"]
+reason = "the counter index is held with the snapshot request, and the synchronized request loads the snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_counters.snapshot_value"]
+to = ["u_apb.read_data_reg"]
+reason = "the snapshot is held until the synchronized acknowledge lets the APB side take it"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.release_stage", "u_apb.u_core_reset_sync.release_stage"]
+reason = "core reset pin, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb.u_apb_reset_sync.release_stage"]
+reason = "APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_apb.u_apb_reset_sync.release_stage[1]"]
+reason = "synchronized APB reset, which forces the class enables on ahead of their synchronizer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after the floorplan, and the RTL ties scan_out low"
+
+# FILES
+[files]
+synth = "build/synth/sphene_sch.v"
