@@ -1,0 +1,85 @@
+TOP := sphene_sch
+# The top's own WINDOW_DEPTH is built unless the command line gives one for a trial.
+WINDOW_DEPTH ?=
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+EQ_DIR := $(BUILD)/eq
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+include tools/tools.mk
+
+.PHONY: all synth eq ci signoff FORCE
+.DELETE_ON_ERROR:
+
+all: synth place picture
+
+# CONTENT STAMPS
+# $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the hash of the input
+# files or the settings text changes. A stage that depends on its stamp therefore
+# reruns on a change of content, never on a date alone.
+define stamp
+	$(shell mkdir -p $(dir $1))$(file >$1.settings,$3)
+	@sha256sum $2 $1.settings > $1.new
+	@if cmp -s $1.new $1; then rm -f $1.new; else mv -f $1.new $1; fi
+endef
+
+FORCE:
+
+# SYNTHESIS
+SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_CMD))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@rm -f $@ $(SYNTH_DIR)/report.txt
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/report.txt
+
+synth: $(SYNTH_NETLIST)
+
+# EQUIVALENCE
+# make eq NETLIST=FILE proves FILE equal to the RTL. The scan outputs are taken off
+# both designs and scan_en is held low, so the functional mode is compared.
+NETLIST ?= $(SYNTH_NETLIST)
+EQ_INPUTS := $(RTL_FILES) $(NETLIST) $(EQ_FILES)
+
+$(EQ_DIR)/inputs.sha: FORCE
+	$(call stamp,$@,$(EQ_INPUTS),$(EQ_VERSION) $(EQ_REF_CMD) $(EQ_JOB_CMD))
+
+$(EQ_DIR)/verdict.txt: $(EQ_DIR)/inputs.sha $(NETLIST)
+	@rm -rf $(EQ_DIR)/in $(EQ_DIR)/out $@
+	@mkdir -p $(EQ_DIR)/in $(EQ_DIR)/out
+	$(EQ_REF_CMD) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
+	$(EQ_NETLIST_CMD) < $(NETLIST) > $(EQ_DIR)/in/net.v
+	@if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages; else mkdir $(EQ_DIR)/in/stages; fi
+	$(EQ_JOB_CMD) > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && $(EQ_RUN_CMD) > eq.log 2>&1; status=$$?; \
+		tail -n 3 eq.log; \
+		if [ $$status -ne 0 ]; then echo "equivalence of $(NETLIST) failed with exit $$status"; exit 1; fi
+	@echo "$(NETLIST) equivalent to the RTL" > $@
+
+eq: $(EQ_DIR)/verdict.txt
+
+# LAYOUT
+# flow/layout.mk holds the layout stages (place, picture, floorplan-check) and names
+# the netlist and DEF that global placement leaves (PLACED_NETLIST, PLACED_DEF).
+include flow/layout.mk
+
+# CONTINUOUS INTEGRATION
+ci:
+	python3 -m pytest -q tests/test_model.py
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) eq NETLIST=$(PLACED_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	$(MAKE) floorplan-check
+
+# SIGN-OFF
+signoff: all
+	signoff run $(SIGNOFF_CONFIG)

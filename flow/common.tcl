@@ -1,0 +1,115 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  read_lef $::macro_lef
+  foreach liberty $::liberty_files {
+    read_liberty $liberty
+  }
+}
+
+proc open_stage {name} {
+  read_libraries
+  read_db $::layout_dir/$name.odb
+}
+
+proc save_stage {name} {
+  file mkdir $::layout_dir
+  write_db $::layout_dir/$name.odb
+  write_def $::layout_dir/$name.def
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Scan twin of a flip-flop master, of the same drive and Vt, or NULL
+proc scan_twin {master} {
+  foreach {plain scan} $::scan_twins {
+    if {[regsub "^${plain}(x\[0-9\]+_)" [$master getName] "${scan}\\1" twin_name]} {
+      set twin [[ord::get_db] findMaster $twin_name]
+      if {$twin eq "NULL"} {
+        error "[$master getName] has no scan twin $twin_name"
+      }
+      return $twin
+    }
+  }
+  return NULL
+}
+
+proc area_after_scan {inst} {
+  set twin [scan_twin [$inst getMaster]]
+  if {$twin ne "NULL"} {
+    return [master_area $twin]
+  }
+  return [master_area [$inst getMaster]]
+}
+
+proc macro_instances {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::macro_master} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+proc check_supplies {} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    error "$unconnected supply pins are not connected"
+  }
+}
+
+# A constraint that matches nothing only warns in the timer, so the read is
+# captured and any such warning stops the run.
+proc read_constraints {sdc} {
+  with_output_to_variable messages {
+    read_sdc $sdc
+  }
+  puts -nonewline $messages
+  set misses [regexp -all -line {not found|matches no|no .* matched} $messages]
+  if {$misses > 0} {
+    error "$sdc: $misses constraint(s) match nothing"
+  }
+}
+
+proc check_endpoints {} {
+  with_output_to_variable messages {
+    check_setup -unconstrained_endpoints -no_clock
+  }
+  puts -nonewline $messages
+  foreach what {{unconstrained endpoint} {unclocked register/latch pin}} {
+    if {[regexp "There (is|are) (\[0-9\]+) $what" $messages -> verb count] && $count > 0} {
+      error "$count ${what}s"
+    }
+  }
+}
