@@ -48,3 +48,7 @@ EQ_RUN_CMD = eqcheck --config job.yaml
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# SIMULATION
+# Four-state run of the RTL for the unknown-output check (checks/checks.mk).
+SIM_XPROP_CMD = poppy sim $(XPROP_FILES) --top xprop_tb --seed 1 --threads 1 --build-threads $(CHECK_THREADS)
