@@ -70,6 +70,10 @@ eq: $(EQ_DIR)/verdict.txt
 # the netlist and DEF that global placement leaves (PLACED_NETLIST, PLACED_DEF).
 include flow/layout.mk
 
+# OWN CHECKS
+# Scan shift, unknown control outputs, SLVT share and hold-buffer share.
+include checks/checks.mk
+
 # CONTINUOUS INTEGRATION
 ci:
 	python3 -m pytest -q tests/test_model.py
@@ -79,6 +83,8 @@ ci:
 	$(MAKE) eq NETLIST=$(PLACED_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 	$(MAKE) floorplan-check
+	$(MAKE) xprop
+	$(MAKE) vt-share VT_DESIGN=$(PLACED_DEF)
 
 # SIGN-OFF
 signoff: all

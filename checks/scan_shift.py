@@ -254,6 +254,7 @@ def cell_models(model_dir, build):
     if not sources:
         raise CheckError(f"no cell models in {model_dir}")
     names = set()
+    delayed = set()
     written = []
     for source in sources:
         lines = []
@@ -267,10 +268,14 @@ def cell_models(model_dir, build):
             # mux add zero-delay levels, after which a flop would take its neighbour's new value.
             if module.startswith(("DFF", "SDF")) and FLOP_OUTPUT.match(line):
                 line = FLOP_OUTPUT.sub(r"\1" + CLOCK_TO_OUTPUT + r"\2", line)
+                delayed.add(module)
             lines.append(line)
         target = build / source.name
         target.write_text("\n".join(lines) + "\n")
         written.append(target)
+    flops = {name for name in names if name.startswith(("DFF", "SDF"))}
+    if not flops or flops != delayed:
+        raise CheckError(f"no output delay set in the models of {', '.join(sorted(flops - delayed)) or 'any flop'}")
     return written, names
 
 
@@ -320,6 +325,7 @@ def simulate(arguments, netlist, rows, build):
     binary = build / "obj" / "Vscan_shift_tb"
     command = [arguments.verilator, "--binary", "--timing", "-j", str(arguments.jobs), "--x-initial", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "scan_shift_tb",
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "--Mdir", str(build / "obj"), "-o", binary.name,
                str(arguments.bench), str(mapped), *map(str, models), *map(str, arguments.macro_model)]
     with open(build / "verilator.log", "w") as log:

@@ -1,0 +1,57 @@
+CHECK_DIR := $(BUILD)/checks
+CHECK_THREADS := 4
+CHECK_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
+MACRO_MODEL := tb/models/fakeregfile_32x46.v
+VERILATOR ?= verilator
+
+# Limits of the specification
+SLVT_SHARE_LIMIT := 0.28
+HOLD_SHARE_LIMIT := 0.08
+
+.PHONY: scan-shift xprop vt-share hold-share own-checks
+
+# SCAN SHIFT
+# Shifts a pattern through every chain of the stitched netlist in Verilator with the
+# kit's cell models. make scan-shift SCAN_NETLIST=FILE takes another netlist.
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+
+$(CHECK_DIR)/scan_shift.sha: FORCE $(SCAN_NETLIST)
+	$(call stamp,$@,$(SCAN_NETLIST) checks/scan_shift.py checks/scan_shift_tb.sv $(MACRO_MODEL),$(SCAN_NETLIST) $(VERILATOR))
+
+$(CHECK_DIR)/scan_shift.txt: $(CHECK_DIR)/scan_shift.sha
+	env FLOW_HOME=$(FLOW_HOME) python3 checks/scan_shift.py --netlist $(SCAN_NETLIST) --build $(CHECK_DIR)/scan \
+		--macro-model $(MACRO_MODEL) --verilator $(VERILATOR) --jobs $(CHECK_THREADS) > $@.new \
+		|| { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+scan-shift: $(CHECK_DIR)/scan_shift.txt
+
+# UNKNOWN CONTROL OUTPUTS
+# A four-state run of the RTL from reset. The bench reports a pass only after its
+# traffic, and the simulator exits 1 on its error.
+XPROP_FILES := $(RTL_FILES) $(sort $(wildcard tb/models/*.v tb/models/*.sv)) checks/xprop/xprop_tb.sv
+
+$(CHECK_DIR)/xprop.txt: $(XPROP_FILES)
+	@mkdir -p $(CHECK_DIR)
+	$(SIM_XPROP_CMD) > $(CHECK_DIR)/xprop.log 2>&1 || { tail -n 30 $(CHECK_DIR)/xprop.log; exit 1; }
+	@grep "^xprop: PASS" $(CHECK_DIR)/xprop.log > $@ || { tail -n 30 $(CHECK_DIR)/xprop.log; exit 1; }
+	@cat $@
+
+xprop: $(CHECK_DIR)/xprop.txt
+
+# THRESHOLD VOLTAGE MIX
+# make vt-share VT_DESIGN=FILE takes another DEF or netlist, such as $(PLACED_DEF).
+VT_DESIGN ?= $(ROUTED_DEF)
+
+vt-share: $(VT_DESIGN)
+	python3 checks/vt_share.py $(VT_DESIGN) $(addprefix --lef ,$(CHECK_LEFS)) --limit $(SLVT_SHARE_LIMIT)
+
+# HOLD BUFFERS
+HOLD_DESIGN ?= $(ROUTED_DEF)
+
+hold-share: $(HOLD_DESIGN)
+	python3 checks/hold_share.py $(HOLD_DESIGN) $(addprefix --lef ,$(CHECK_LEFS)) --limit $(HOLD_SHARE_LIMIT)
+
+own-checks: xprop scan-shift vt-share hold-share
