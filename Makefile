@@ -15,7 +15,7 @@ include tools/tools.mk
 .PHONY: all synth eq ci signoff FORCE
 .DELETE_ON_ERROR:
 
-all: synth place picture
+all: synth place picture route gds
 
 # CONTENT STAMPS
 # $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the hash of the input

@@ -301,3 +301,20 @@ and slice 2 (bits 137:92), each interleaving ``dec0``, ``dec1``, ``iss0`` and
 ``iss1`` bit by bit, with the lane controls in the middle of slice 0. The writeback
 and credit pins lie on the west edge, and APB, clocks, resets and test pins on the
 north edge, in the orders of ``pins/west.csv`` and ``pins/north.csv``.
+
+The three files are included here as they are committed.
+
+South edge, west to east:
+
+.. include:: ../pins/south.csv
+   :literal:
+
+West edge, south to north:
+
+.. include:: ../pins/west.csv
+   :literal:
+
+North edge, west to east:
+
+.. include:: ../pins/north.csv
+   :literal:

@@ -9,7 +9,7 @@ pair of distinct function-unit classes to the operand collectors. The peak rate 
 two issues per cycle, 1.6 billion per second at 800 MHz.
 
 The block is one flat level, ``sphene_sch``, in ASAP7. The ports, fields,
-registers and the outcome of every contention case are in :doc:`interface`. This
+registers and the outcome of every contention case are in doc/interface.rst. This
 document covers the structure, the pipeline, clocking, test, the floorplan and the
 budgets.
 
@@ -198,6 +198,61 @@ macros' 1,226 um2) divided by 0.46, with width to height 1.4.
   mesh whose M9 straps are the block's supply pins. An M9 strap runs over every
   macro with via stacks down to its M4 supply stripes. No power strap runs on M3 to
   M7.
+
+Derived sizes
+-------------
+
+The figures below come from the synthesis at ``WINDOW_DEPTH`` 48 and the floorplan
+that the flow derived from it (run place-d48-c in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Figure
+     - Derivation
+   * - cell area after scan
+     - 6,328 um2
+     - 7,753 flip-flops counted at their scan size
+   * - macros
+     - 1,226 um2
+     - 12 x 6.08 x 16.8 um
+   * - core
+     - 151.6 x 108.3 um, 16,411 um2
+     - (6,328 + 1,226) / 0.46, width to height 1.4, on the row and site grid
+   * - die
+     - 153.7 x 110.4 um
+     - core plus a 1.08 um margin of four rows and twenty sites
+   * - south pins
+     - 586 at 0.25 um on M5 and M7
+     - 146.5 um of pins on a 151.6 um edge
+   * - macro band
+     - 10.8 to 27.6 um above the core's south edge
+     - room for the lane registers and issue registers below it
+   * - slice groups
+     - 41.1 um wide, 9 um apart
+     - four macros and two 8.1 um channels each
+   * - channel keep-out
+     - the middle 2.7 um of each channel
+     - leaves strips along both pin edges for the write registers and bank mux
+   * - matrix region
+     - 134.2 x 44.8 um, 50% full after scan
+     - matrix cells' area / 0.5, width to height 3, above the macro band
+   * - M9 straps
+     - 0.5 um every 5.12 um
+     - at least one strap of each supply over every macro's 5.9 um stripe span
+   * - M8 straps
+     - 0.08 um every 10.8 um
+     - midway between two rails, so every rail keeps its via stacks
+   * - taps
+     - every 25 um
+     - within the kit's 30 um of every cell, channels included
+
+The matrix region is wider than the plan's 95 x 45 um. Trial placements at depth 40
+gave the best timing at a width-to-height ratio of 3 (WNS -61, -35 and -20 ps over
+three seeds, against -129, -103 and -33 ps at 2.1), because the row OR trees then run
+along short rows and the column clears along short columns.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to add
 to the sign-off timing of this level.

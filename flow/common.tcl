@@ -102,14 +102,55 @@ proc read_constraints {sdc} {
   }
 }
 
+# The scan-in pin of a chain's first flop, fed straight from a scan_in port, has no
+# functional check while scan_en is held at 0 by case analysis. Shift mode times it
+# against the port's budget, so it is the one kind of endpoint left out here.
+proc scan_entry_pin {name} {
+  if {![string match */SI $name]} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[string match scan_in* [get_full_name $port]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc check_endpoints {} {
   with_output_to_variable messages {
-    check_setup -unconstrained_endpoints -no_clock
+    check_setup -verbose -unconstrained_endpoints -no_clock
   }
   puts -nonewline $messages
-  foreach what {{unconstrained endpoint} {unclocked register/latch pin}} {
-    if {[regexp "There (is|are) (\[0-9\]+) $what" $messages -> verb count] && $count > 0} {
-      error "$count ${what}s"
+  set count 0
+  set scan_entries 0
+  set listing 0
+  foreach line [split $messages "\n"] {
+    if {[regexp {There (is|are) [0-9]+ unconstrained endpoint} $line]} {
+      set listing 1
+      continue
     }
+    if {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+      if {[scan_entry_pin $name]} {
+        incr scan_entries
+      } else {
+        incr count
+      }
+      continue
+    }
+    set listing 0
+  }
+  if {$scan_entries > 0} {
+    puts "endpoints: $scan_entries scan-in pins of chain heads left to the shift mode"
+  }
+  if {$count > 0} {
+    error "$count unconstrained endpoints"
+  }
+  if {[regexp {There (is|are) ([0-9]+) unclocked register/latch pin} $messages -> verb unclocked] && $unclocked > 0} {
+    error "$unclocked unclocked register/latch pins"
   }
 }

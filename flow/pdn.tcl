@@ -19,13 +19,15 @@ set_voltage_domain -power $power_net -ground $ground_net
 # Rails on M1 and M2 under the rows, a mesh on M8 and M9, and single-cut via stacks
 # from the M9 straps straight down to the rails. M3 to M7 carry no straps. The M8
 # straps run midway between two rails, because a rail under an M8 strap could not
-# be reached by any stack.
+# be reached by any stack. The offset gives the strap's lower edge on the midpoint,
+# since an M8 strap centred there left its rail stacks too close to the strap
+# (M8 and V8 spacing markers after detailed routing).
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
-  -offset [expr {$m8_offset_rows * $row_height - $m8_width / 2}] -spacing [expr {$m8_pitch / 2 - $m8_width}]
+  -offset [expr {$m8_offset_rows * $row_height}] -spacing [expr {$m8_pitch / 2 - $m8_width}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -min_width_layers {M3 M4 M5 M6 M7 M8}

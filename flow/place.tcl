@@ -11,6 +11,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 check_endpoints
 
+# KEPT CELLS
+# The reset test muxes are library cells so that case analysis on test_mode cuts
+# their raw-reset inputs. Timing repair would merge them into the logic around them
+# and open paths from the reset pins, so they are kept from here on. The clock mux and
+# the clock gates are kept once the tree is built.
+foreach inst [$block getInsts] {
+  foreach pattern $place_kept_cells {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement

@@ -103,6 +103,7 @@ set layer_adjustment 0.25
 set place_density 0.50
 set placed_utilization_limit 0.60
 set place_seed 1
+set place_kept_cells {*.u_bypass.u_select*}  ;# reset test muxes, kept from placement on
 set core_clock clk
 set setup_target_ps -62                 ;# core clock, at placement
 set place_setup_margin 0
@@ -131,6 +132,10 @@ foreach {corner process} $corner_process {
   dict set corner_liberty_files $corner $files
 }
 
+# PORT BUFFERS
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set apb_clock pclk
+
 # CLOCK TREE
 set clock_wire_layer M5                 ;# 19 ohm/um against the kit's estimate of 51
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -141,18 +146,20 @@ set clock_cluster_size 24               ;# registers on a leaf buffer
 set clock_cluster_diameter 20           ;# um
 set port_inputs {dec* wb_* cr_*}        ;# ports of the core clock whose registers share a sub-tree
 set port_outputs {dec* iss*}
-set budget_ports {dec* iss* wb_* cr_* apb_*}
 set port_clock_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_pins {rclk wclk}
-set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffer BUFx16f_ASAP7_75t_L ;# the two clock pins of a macro load 50 fF
 set kept_cells {*.u_bypass.u_select* *_clock_mux.u_select* *.u_icg}
-set port_arrival_share 0.05             ;# of the period, about the mean of the port registers
+
+# CLOCK TREE CHECK
+set budget_ports {dec* iss* wb_* cr_* apb_*}
+set port_arrival_share 0.05             ;# of the period, about the mean arrival
 set port_arrival_floor 30               ;# ps
 set clock_pin_slew_limit 60             ;# ps at the typical corner
 
 # POST-TREE REPAIR
 set cts_setup_margin 0
-set hold_margin 0
+set hold_margin 5                       ;# ps, kept in hand for routing and extraction
 set hold_buffer_share_limit 0.08        ;# of the cell area
 
 # ROUTING
@@ -175,5 +182,5 @@ set cell_gds_files {}
 foreach flavour {R L SL} {
   lappend cell_gds_files $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
 }
-set gds_allow_empty {fakeregfile_.*}   ;# the kit has no layout of the macro, so it stays a black box
-set picture_layers {M2 M3 M4 M5 M6 M7}     ;# signal layers, without the rails and the mesh
+set gds_allow_empty {fakeregfile_.*}    ;# the kit has no layout of the macro, so it stays a black box
+set picture_layers {M2 M3 M4 M5 M6 M7}  ;# signal layers, without the rails and the mesh

@@ -66,3 +66,5 @@ reason = "scan flops are swapped in and stitched into eight chains after the flo
 # FILES
 [files]
 synth = "build/synth/sphene_sch.v"
+def = "build/layout/12_finish.def"
+gds = "build/layout/sphene_sch.gds"
