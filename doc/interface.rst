@@ -253,7 +253,10 @@ unmapped address, a write to a counter, and a counter read while core reset is
 seen on the APB side complete in the first access-phase cycle. A read of a core
 counter otherwise holds ``apb_pready`` low until a snapshot of the counter has
 crossed into the ``pclk`` domain. It completes in the fourth ``pclk`` cycle after
-its setup phase, or the fifth when it follows another counter read at once. An
+its setup phase, or the fifth when it follows another counter read at once. The
+value is the count as it stood at a ``clk`` edge after the setup phase and at least
+three ``pclk`` cycles before the completing edge, because the acknowledge crosses a
+two-stage synchronizer before the value is taken. An
 access whose setup phase falls while the APB reset is being released starts at
 the first edge that sees ``apb_psel`` with no access in progress, and completes
 with wait states.

@@ -261,6 +261,7 @@ module sphene_sch_tb;
   int prog_producers[ProgramSize];
   int prog_producer[ProgramSize][MaxProducers];
 
+  int drive_limit;  // the lane driver offers no instruction from this index on
   int transfer_count;
   int issue_count;
   int flush_count;
@@ -268,6 +269,7 @@ module sphene_sch_tb;
 
   function automatic void clear_program();
     program_length = 0;
+    drive_limit = Never;
     transfer_count = 0;
     issue_count = 0;
     flush_count = 0;
@@ -409,6 +411,11 @@ module sphene_sch_tb;
     return period_ns / 2.0 + at_edge * period_ns;
   endfunction
 
+  // Rising edge n of clk falls at (n + 1.5) periods, as the monitor counts them.
+  function automatic int last_edge_before(realtime at);
+    return int'($floor(at / period_ns - 1.5 - 0.000001));
+  endfunction
+
   function automatic realtime next_pclk_rise(realtime after);
     realtime rise;
     rise = pclk_phase;
@@ -514,10 +521,12 @@ module sphene_sch_tb;
     // lane driver
     lane0 = -1;
     lane1 = -1;
-    if (drive_on && next_index < program_length) begin
+    if (drive_on && next_index < program_length && next_index < drive_limit) begin
       if (edge_now >= last_transfer_edge + prog_gap[next_index] + 1) begin
         lane0 = next_index;
-        if (!prog_lone[lane0] && lane0 + 1 < program_length && prog_gap[lane0+1] == 0) lane1 = lane0 + 1;
+        if (!prog_lone[lane0] && lane0 + 1 < program_length && lane0 + 1 < drive_limit && prog_gap[lane0+1] == 0) begin
+          lane1 = lane0 + 1;
+        end
         if (prog_lone[lane0] && prog_lane1[lane0]) begin
           lane1 = lane0;
           lane0 = -1;
@@ -1071,6 +1080,7 @@ module sphene_sch_tb;
   realtime apb_setup_time;
   int apb_setup_edge;
   int apb_end_edge;
+  realtime apb_end_time;  // the falling pclk edge that sees apb_pready
   int apb_waits;
   int counter_waits_min;
   int counter_waits_max;
@@ -1126,6 +1136,7 @@ module sphene_sch_tb;
     rdata = apb_prdata;
     error = apb_pslverr === 1'b1;
     apb_end_edge = edge_now;
+    apb_end_time = $realtime;
     if (done && write && !error && address == AddrClassEn) begin
       class_en_shadow = wdata[3:0];
       announce_enable(wdata[3:0], $realtime + PclkHalf, $realtime + PclkHalf);
@@ -1175,6 +1186,7 @@ module sphene_sch_tb;
     bit done;
     int first;
     int last;
+    int latest;
     int unsigned low;
     int unsigned high;
     apb_access(1'b0, AddrCounters + 12'(4 * k), 32'h0, 40, rdata, error, done);
@@ -1200,14 +1212,21 @@ module sphene_sch_tb;
       fail($sformatf("read of %s overlaps a core reset and cannot be compared", counter_name(k)));
       return;
     end
+
+    // The snapshot must be settled before a two-stage pclk synchronizer can pass its acknowledge
+    // to the register that drives apb_prdata, so it is taken ahead of the pclk edge three cycles
+    // before the completing edge. The count is that of the last clk edge before it.
+    latest = last_edge_before(apb_end_time + PclkHalf - 3 * 2.0 * PclkHalf);
+    if (latest > last) latest = last;
     low = hist_counter[first%Ring][k];
     high = low;
-    for (int g = first; g <= last; g++) begin
+    for (int g = first; g <= latest; g++) begin
       if (hist_counter[g%Ring][k] < low) low = hist_counter[g%Ring][k];
       if (hist_counter[g%Ring][k] > high) high = hist_counter[g%Ring][k];
     end
     if (rdata < low || rdata > high) begin
-      fail($sformatf("%s reads %0d, the bench counts %0d to %0d over the access", counter_name(k), rdata, low, high));
+      fail($sformatf("%s reads %0d, the bench counts %0d to %0d from the setup phase to edge %0d", counter_name(k), rdata,
+                     low, high, latest));
     end
   endtask
 
@@ -1276,13 +1295,27 @@ module sphene_sch_tb;
   endfunction
 
   // Random instructions from a seed: classes, warps, registers, latencies, delays, gaps and lone ones.
+  // A register field whose valid bit is low mostly names a register in use, so a compare that
+  // ignores a valid bit finds matches.
   function automatic void gen_random(int count, int warps, int registers, int lone_percent, int gap_percent,
-                                     int max_gap, int max_tagdelay, int max_creditdelay, int bank_percent);
+                                     int max_gap, int max_tagdelay, int max_creditdelay, int bank_percent,
+                                     int link_percent);
     int cls;
     int bank;
+    int warp;
+    int gap;
+    int dst;
     int src[3];
+    int older;
+    int start;
+    int reuse;
+    int link;
+    bit dst_valid;
     bit [2:0] src_valid;
     bit lone;
+    bit linked;
+    logic [137:0] instr;
+    linked = 1'b0;
     for (int n = 0; n < count; n++) begin
       cls = random_below(4);
       bank = random_below(4);
@@ -1291,11 +1324,54 @@ module sphene_sch_tb;
         src[k] = random_below(registers);
         if (random_below(100) < bank_percent) src[k] = (src[k] & ~3) | bank;
       end
+      dst_valid = random_below(100) < 80;
+      dst = random_below(registers);
+      warp = random_below(warps);
+      gap = random_below(100) < gap_percent ? random_range(1, max_gap) : 0;
       lone = random_below(100) < lone_percent;
-      add(cls, random_below(8), random_below(100) < 80, random_below(registers), src_valid, src[0], src[1], src[2],
-          random_below(warps), random_below(100) < gap_percent ? random_range(1, max_gap) : 0, lone,
-          random_below(100) < 5 ? random_range(1, 3 * max_tagdelay) : random_range(1, max_tagdelay),
-          random_below(100) < 5 ? random_range(1, 4 * max_creditdelay) : random_range(1, max_creditdelay));
+
+      // A linked instruction shares one register field, valid or not, of a recent instruction of
+      // its warp, or that field with bit 3 flipped, and reads only spare registers otherwise. The
+      // instruction before it mostly starts after a gap, so the linked one goes on lane 1.
+      if (n > 0 && !linked && random_below(100) < link_percent) begin
+        older = program_length - 1 - random_below(program_length < 12 ? program_length : 12);
+        warp = int'(prog_warp[older]);
+        if (tag_waiter(prog_instr[older])) prog_tagdelay[older] = random_range(max_tagdelay, 3 * max_tagdelay);
+        else prog_instr[older][4:2] = 3'd7;
+        if (random_below(4) != 0) begin
+          if (prog_gap[program_length-1] == 0) prog_gap[program_length-1] = random_range(1, max_gap);
+          prog_lone[program_length-1] = 1'b0;
+          prog_lane1[program_length-1] = 1'b0;
+        end
+        gap = 0;
+        lone = 1'b0;
+        for (int k = 0; k < 3; k++) src[k] = spare_register(random_below(4));
+        start = random_below(3);
+        reuse = start;
+        for (int k = 2; k >= 0; k--) if (source_valid(prog_instr[older], (start + k) % 3)) reuse = (start + k) % 3;
+        link = random_below(20);
+        if (link < 9) begin
+          dst = int'(source_register(prog_instr[older], reuse)) ^ (link < 6 ? 0 : 8);
+          dst_valid = 1'b1;
+        end else if (link < 14) begin
+          dst = int'(prog_instr[older][13:6]);
+          dst_valid = random_below(2) == 0;
+        end else begin
+          src[reuse] = int'(prog_instr[older][13:6]) ^ (link < 18 ? 0 : 8);
+        end
+        linked = 1'b1;
+      end else begin
+        linked = 1'b0;
+      end
+
+      instr = make_instr(cls, random_below(8), dst_valid, dst, src_valid, src[0], src[1], src[2], program_length);
+      if (!dst_valid && random_below(100) < 80) instr[13:6] = 8'(dst);
+      for (int k = 0; k < 3; k++) begin
+        if (!src_valid[k] && random_below(100) < 80) instr[15+9*k+:8] = 8'(src[k]);
+      end
+      add_instr(instr, warp, gap, lone,
+                random_below(100) < 5 ? random_range(1, 3 * max_tagdelay) : random_range(1, max_tagdelay),
+                random_below(100) < 5 ? random_range(1, 4 * max_creditdelay) : random_range(1, max_creditdelay));
       if (lone && random_below(100) < 30) prog_lane1[program_length-1] = 1'b1;
     end
   endfunction
@@ -1382,17 +1458,186 @@ module sphene_sch_tb;
     check_all_counters();
   endtask
 
+  // LINKED FIELDS AT EVERY ENTRY
+  // Readers of the disabled FMA class are held at known entries while writers arrive in pairs,
+  // each sharing one register field with one reader of its warp. Fillers of the disabled SFU
+  // class lift the readers up the window and leave before the writers come. Over the rounds
+  // every entry meets every link kind from both lanes.
+  localparam int LinkReaders = 15;
+  localparam int LinkKinds = 7;  // reader source 0 to 2 written, reader destination read by source 0 to 2 or written
+  localparam int LinkBlocks = 4;
+  localparam int LinkRounds = LinkBlocks * LinkKinds;
+
+  int link_reader[ProgramSize];
+  int link_kind[ProgramSize];
+  int link_lane[ProgramSize];
+
+  // The lane 1 kind of a reader follows its lane 0 kind round this cycle: 0 1 6 2 3 4 5. No two
+  // kinds in a round link two writers of one warp to each other.
+  function automatic int link_next(int kind);
+    case (kind)
+      0: return 1;
+      1: return 6;
+      6: return 2;
+      2: return 3;
+      3: return 4;
+      4: return 5;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int link_kind_at(int position);
+    return position == 2 ? 6 : position > 2 ? position - 1 : position;
+  endfunction
+
+  function automatic int link_field(int kind);
+    return kind < 3 ? kind : 3;
+  endfunction
+
+  // A linked field has the same value in every run, inverted in one of them, so every compare
+  // bit meets both values on every entry.
+  function automatic logic [7:0] link_value(int round, int reader, int field, bit invert);
+    logic [31:0] mixed;
+    mixed = 32'((round * LinkReaders + reader) * 4 + field + 1) * 32'h9e37_79b1;
+    return mixed[31:24] ^ {8{invert}};
+  endfunction
+
+  function automatic logic [137:0] set_field(logic [137:0] instr, int field, bit valid, logic [7:0] value);
+    if (field == 3) begin
+      instr[5] = valid;
+      instr[13:6] = value;
+    end else begin
+      instr[14+9*field] = valid;
+      instr[15+9*field+:8] = value;
+    end
+    return instr;
+  endfunction
+
+  task automatic run_links(bit invert, bit random_valid);
+    int round_fillers[LinkRounds];
+    int round_reader_first[LinkRounds];
+    int round_writer_first[LinkRounds];
+    int round_writer_end[LinkRounds];
+    int reader_kind[LinkReaders];
+    int warp_of[LinkReaders];
+    int fillers;
+    int reader;
+    int kind;
+    int other;
+    int swap;
+    int index;
+    int missing;
+    int wrong_lane;
+    bit covered[Depth][LinkKinds][2];
+    bit filling;
+    logic [137:0] instr;
+    start_program();
+
+    // readers at entries 0 to 14, 14 to 28, 28 to 42 and 33 to 47
+    for (int round = 0; round < LinkRounds; round++) begin
+      fillers = round / LinkKinds == LinkBlocks - 1 ? Depth - LinkReaders : round / LinkKinds * (LinkReaders - 1);
+      round_fillers[round] = fillers;
+      for (int n = 0; n < fillers; n++) begin
+        add(ClassSfu, 1, 1'b0, 0, 3'b000, 0, 0, 0, random_below(16), n == 0 ? 1 : 0, n == fillers - 1 && n % 2 == 0, 1,
+            random_range(1, 3));
+      end
+
+      // readers, one warp each
+      for (int w = 0; w < LinkReaders; w++) warp_of[w] = w;
+      for (int w = LinkReaders - 1; w > 0; w--) begin
+        other = random_below(w + 1);
+        swap = warp_of[w];
+        warp_of[w] = warp_of[other];
+        warp_of[other] = swap;
+      end
+      round_reader_first[round] = program_length;
+      for (int r = 0; r < LinkReaders; r++) begin
+        reader_kind[r] = link_kind_at((round + r) % LinkKinds);
+        instr = make_instr(ClassFma, random_range(1, 7), random_below(2) == 0, random32(), 3'(random32()), random32(),
+                           random32(), random32(), program_length);
+        for (int lane = 0; lane < 2; lane++) begin
+          kind = lane == 0 ? reader_kind[r] : link_next(reader_kind[r]);
+          instr = set_field(instr, link_field(kind), random_valid ? random_below(2) == 0 : 1'b1,
+                            link_value(round, r, link_field(kind), invert));
+        end
+        add_instr(instr, warp_of[r], r == 0 && fillers == 0 ? 1 : 0, r == LinkReaders - 1, 1, random_range(1, 3));
+      end
+
+      // writer pairs: lane 0 linked to reader p, lane 1 to reader p + 8
+      round_writer_first[round] = program_length;
+      for (int p = 0; p < LinkReaders; p++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          reader = lane == 0 ? p : (p + 8) % LinkReaders;
+          kind = lane == 0 ? reader_kind[reader] : link_next(reader_kind[reader]);
+          instr = make_instr(random_below(2) == 0 ? ClassInt : ClassSfu, random_below(8), random_below(2) == 0, random32(),
+                             3'(random32()), random32(), random32(), random32(), program_length);
+          instr = set_field(instr, kind < 3 ? 3 : kind < 6 ? kind - 3 : 3, random_valid ? random_below(2) == 0 : 1'b1,
+                            link_value(round, reader, link_field(kind), invert));
+          link_reader[program_length] = round_reader_first[round] + reader;
+          link_kind[program_length] = kind;
+          link_lane[program_length] = lane;
+          add_instr(instr, warp_of[reader], p == 0 && lane == 0 ? 1 : 0, 1'b0, random_range(1, 20), random_range(1, 3));
+        end
+      end
+      round_writer_end[round] = program_length;
+    end
+    drive_limit = 0;
+    release_program();
+
+    for (int round = 0; round < LinkRounds; round++) begin
+      filling = round_fillers[round] > 0;
+      write_class_en(filling ? 4'ha : 4'he);
+      drive_limit = round_writer_first[round];
+      while (next_index < drive_limit) @(posedge clk);
+
+      // the fillers leave, the readers stay
+      if (filling) begin
+        write_class_en(4'he);
+        while (prog_issue[round_reader_first[round]-1] < 0) @(posedge clk);
+      end
+
+      drive_limit = round_writer_end[round];
+      repeat (100) begin
+        if (next_index >= drive_limit) break;
+        @(posedge clk);
+      end
+      repeat (10) @(posedge clk);
+      write_class_en(4'hf);
+      while (in_flight() > 0 || window_count > 0) @(posedge clk);
+      repeat (4) @(posedge clk);
+    end
+    drive_limit = Never;
+    wait_program_done();
+
+    // every entry held a reader that writers on both lanes linked to in every way
+    foreach (covered[e, k, lane]) covered[e][k][lane] = 1'b0;
+    wrong_lane = 0;
+    for (int round = 0; round < LinkRounds; round++) begin
+      for (int w = round_writer_first[round]; w < round_writer_end[round]; w++) begin
+        index = link_reader[w];
+        if (prog_lane[w] != link_lane[w]) wrong_lane++;
+        if (prog_entry[index] >= 0 && prog_lane[w] >= 0) covered[prog_entry[index]][link_kind[w]][prog_lane[w]] = 1'b1;
+      end
+    end
+    missing = 0;
+    foreach (covered[e, k, lane]) if (!covered[e][k][lane]) missing++;
+    $display("links: %0d rounds, %0d writers off their lane, %0d of %0d entry, kind and lane cases not reached", LinkRounds,
+             wrong_lane, missing, Depth * LinkKinds * 2);
+    if (missing > 0) fail($sformatf("link sweep left %0d entry, kind and lane cases unreached", missing));
+  endtask
+
   // RANDOM RUNS
   bit enable_toggling;
 
   task automatic run_random();
     int style;
     style = (seed < 0 ? -seed : seed) % 3;
+    run_links(style == 1, style == 2);
     start_program();
     case (style)
-      0: gen_random(2500, 16, 64, 10, 25, 4, 30, 10, 20);
-      1: gen_random(2500, 4, 16, 20, 40, 8, 60, 20, 40);
-      default: gen_random(2500, 2, 8, 5, 15, 3, 15, 6, 60);
+      0: gen_random(2500, 16, 64, 10, 25, 4, 30, 10, 20, 20);
+      1: gen_random(2500, 4, 16, 20, 40, 8, 60, 20, 40, 40);
+      default: gen_random(2500, 2, 16, 5, 15, 3, 15, 6, 60, 60);
     endcase
     noise_tag_permille = style == 1 ? 20 : 5;
     noise_credit_permille = style == 2 ? 20 : 5;
@@ -1637,9 +1882,12 @@ module sphene_sch_tb;
     int first_after;
     int release_edge;
     int transfers_before;
+    int refill_first;
+    int refill_start;
+    int refilled;
     int unsigned value;
     start_program();
-    gen_random(2000, 8, 32, 10, 15, 3, 20, 6, 20);
+    gen_random(2000, 8, 32, 10, 15, 3, 20, 6, 20, 20);
     release_program();
     repeat (150) @(posedge clk);
     write_class_en(4'hb);
@@ -1655,7 +1903,7 @@ module sphene_sch_tb;
         wait (apb_psel === 1'b1);
         @(posedge pclk);
         core_reset_with_apb = 1'b0;
-        core_reset_request = 240;
+        core_reset_request = 320;
       end
     join
     if (!core_in_reset) fail("core reset ended before the accesses made during it");
@@ -1663,10 +1911,18 @@ module sphene_sch_tb;
     // during core reset: CLASS_EN works, counters fail
     apb_expect(1'b0, AddrClassEn, 32'h0, 1'b0, 32'hb);
     apb_expect(1'b1, AddrClassEn, 32'hb, 1'b0, 32'h0);
-    apb_access(1'b0, AddrCounters + 12'(4 * CountDual), 32'h0, 40, rdata, error, done);
-    if (!done || !error) fail("a counter read during core reset did not end with pslverr");
+    for (int k = 0; k < Counters; k += 4) begin
+      apb_access(1'b0, AddrCounters + 12'(4 * k), 32'h0, 40, rdata, error, done);
+      if (!done || !error) fail($sformatf("a read of %s during core reset did not end with pslverr", counter_name(k)));
+      if (done && apb_waits != 0) begin
+        fail($sformatf("a read of %s during core reset completed in access cycle %0d, not the first", counter_name(k),
+                       apb_waits + 1));
+      end
+      if (done && rdata !== 32'h0) fail($sformatf("a failed read of %s returned %h", counter_name(k), rdata));
+    end
     apb_access(1'b1, AddrCounters, 32'h5, 40, rdata, error, done);
     if (!done || !error) fail("a counter write during core reset did not end with pslverr");
+    if (done && apb_waits != 0) fail("a counter write during core reset completed after wait states");
     if (!core_in_reset) fail("core reset ended before the accesses made during it");
 
     // the held lane transfers at the first edge that ready allows
@@ -1676,6 +1932,7 @@ module sphene_sch_tb;
     if (!done) fail("a counter read right after core reset never completes");
     $display("resets: counter read right after core reset %s, data %0d", error ? "failed" : "completed", rdata);
     if (error && rdata !== 32'h0) fail("a failed counter read returned data");
+    if (error && apb_waits != 0) fail("a counter read refused for core reset completed after wait states");
     while (edge_now <= release_edge + 8) @(posedge clk);
     first_after = Never;
     for (int k = 0; k < program_length; k++) begin
@@ -1712,6 +1969,48 @@ module sphene_sch_tb;
     write_class_en(4'hf);
     wait_program_done();
     check_all_counters();
+
+    // core resets in a dense stream, each while picks are on their way to the issue lanes
+    start_program();
+    gen_workload(1500);
+    release_program();
+    for (int n = 0; n < 4; n++) begin
+      repeat (random_range(40, 100)) @(posedge clk);
+      while (iss0_valid !== 1'b1 || iss1_valid !== 1'b1) @(posedge clk);
+      core_reset_request = random_range(3, 12);
+      while (core_reset_request > 0 || core_in_reset) @(posedge clk);
+    end
+    wait_program_done();
+
+    // Credits in use when core reset comes are restored, and their returns never arrive, so
+    // exactly the reset count issues before the first return.
+    start_program();
+    for (int n = 0; n < 12; n++) begin
+      add(n % 4, 1, n % 4 < 2, 10 + n, 3'b000, 0, 0, 0, n, n == 0 ? 1 : 0, 1'b1, 0, 500);
+    end
+    refill_first = program_length;
+    for (int n = 0; n < 4 * (ClassCredits + 4); n++) begin
+      add(n % 4, 1, n % 4 < 2, 30 + n, 3'b000, 0, 0, 0, n / 4 % 16, n == 0 ? 80 : 0, 1'b1, 0, 300);
+    end
+    release_program();
+    while (prog_issue[refill_first-1] < 0) @(posedge clk);
+    core_reset_request = 20;
+    wait_program_done();
+    for (int cls = 0; cls < 4; cls++) begin
+      refill_start = Never;
+      for (int k = refill_first; k < program_length; k++) begin
+        if (field_class(prog_instr[k]) == cls && prog_issue[k] < refill_start) refill_start = prog_issue[k];
+      end
+      refilled = 0;
+      for (int k = refill_first; k < program_length; k++) begin
+        if (field_class(prog_instr[k]) == cls && prog_issue[k] < refill_start + 300) refilled++;
+      end
+      $display("resets: %0d class %0d instructions issued on the credits of a core reset", refilled, cls);
+      if (refilled != ClassCredits) begin
+        fail($sformatf("%0d class %0d instructions issued after core reset before a credit came back, %0d expected",
+                       refilled, cls, ClassCredits));
+      end
+    end
   endtask
 
   // APB MAP
@@ -1747,7 +2046,7 @@ module sphene_sch_tb;
 
     // classes switched off while their instructions wait
     start_program();
-    gen_random(1000, 16, 64, 10, 20, 3, 20, 8, 20);
+    gen_random(1000, 16, 64, 10, 20, 3, 20, 8, 20, 20);
     release_program();
     workload_busy = 1'b1;
     fork
@@ -1796,6 +2095,13 @@ module sphene_sch_tb;
     int port;
     int fma_first;
     start_program();
+
+    // loads in every entry, each tag sent a second time after the column clears
+    for (int n = 0; n < Depth; n++) begin
+      add(ClassMem, 1, 1'b1, 64 + n, 3'b001, spare_register(n % 4), 0, 0, n % 16, 0, 1'b0, random_range(30, 60),
+          random_range(1, 3));
+      prog_tag_extra[program_length-1] = 1;
+    end
 
     // FMA work whose credits come back late, beside integer work
     fma_first = program_length;
@@ -2084,6 +2390,7 @@ module sphene_sch_tb;
     case_mode = 1'b0;
     case_first_edge = Never;
     program_length = 0;
+    drive_limit = Never;
     transfer_count = 0;
     issue_count = 0;
     flush_count = 0;
