@@ -64,7 +64,8 @@ def main():
     if "typical" not in corners:
         failures.append("no arrival table at the typical corner, so the clock pin slew is unchecked")
 
-    header = f"{'corner':8} {'clock':6} {'regs':>5} {'mean':>7} {'max':>7} {'skew':>6} {'ports':>5} {'spread':>7} {'limit':>6} {'macros':>7} {'slew':>6}"
+    header = (f"{'corner':8} {'clock':6} {'regs':>5} {'mean':>7} {'max':>7} {'skew':>6} {'ports':>5} {'spread':>7} "
+              f"{'offset':>7} {'limit':>6} {'macros':>7} {'slew':>6}")
     print(header)
     print("-" * len(header))
     for corner, pins in corners.items():
@@ -79,22 +80,27 @@ def main():
             ports = [pin["late_ps"] for pin in registers if pin["port"] == "1"]
             limit = max(limits["port_arrival_share"] * period, limits["port_arrival_floor"])
             spread = 0.0
+            offset = 0.0
             if ports:
                 port_mean = statistics.mean(ports)
                 spread = max(abs(value - port_mean) for value in ports)
+                offset = max(abs(value - mean) for value in ports)
                 if spread > limit:
                     failures.append(f"{corner} {clock}: a port register lies {spread:.1f} ps from the mean of the port registers, over {limit:.1f} ps")
+                if offset > limit:
+                    failures.append(f"{corner} {clock}: a port register lies {offset:.1f} ps from the mean of all registers, over {limit:.1f} ps")
             macros = [pin["late_ps"] for pin in pins if pin["clock"] == clock and pin["kind"] == "macro"]
             macro_offset = f"{statistics.mean(macros) - mean:+7.1f}" if macros else f"{'-':>7}"
             slew = max(pin["slew_ps"] for pin in pins if pin["clock"] == clock and pin["kind"] != "gate")
             if corner == "typical" and slew > limits["clock_pin_slew_limit"]:
                 failures.append(f"{corner} {clock}: clock pin slew {slew:.1f} ps, over {limits['clock_pin_slew_limit']:.0f} ps")
             print(f"{corner:8} {clock:6} {len(registers):5d} {mean:7.1f} {max(late):7.1f} {max(late) - min(late):6.1f} "
-                  f"{len(ports):5d} {spread:7.1f} {limit:6.1f} {macro_offset} {slew:6.1f}")
+                  f"{len(ports):5d} {spread:7.1f} {offset:7.1f} {limit:6.1f} {macro_offset} {slew:6.1f}")
 
     print()
     print("mean and max: insertion delay of the registers, late, in ps. skew: latest less earliest register.")
-    print("spread: farthest port register from the mean of the port registers. macros: their mean against the registers'.")
+    print("spread and offset: farthest port register from the mean of the port registers, and from that of all registers.")
+    print("macros: mean of the macro clock pins against that of the registers.")
     print("slew: worst at a register or macro clock pin.")
     for failure in failures:
         print(f"FAIL {failure}")

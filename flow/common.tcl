@@ -109,16 +109,42 @@ proc scan_entry_pin {name} {
   if {![string match */SI $name]} {
     return 0
   }
-  set net [get_nets -quiet -of_objects [get_pins $name]]
-  if {$net eq ""} {
-    return 0
-  }
-  foreach port [get_ports -quiet -of_objects $net] {
-    if {[string match scan_in* [get_full_name $port]]} {
-      return 1
+  set inst_name [string range $name 0 end-3]
+  set net [[[ord::get_db_block] findInst $inst_name] findITerm SI]
+  set net [$net getNet]
+  # Port buffers and scan repeaters may stand between the port and the pin.
+  for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_in* [$bterm getName]]} {
+        return 1
+      }
     }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
   }
   return 0
+}
+
+# An input port that loads nothing, such as the unused bits of apb_pwdata, starts no
+# path. The timer lists it once its input delay takes a reference pin.
+proc unloaded_input {name} {
+  set port [get_ports -quiet $name]
+  if {$port eq "" || [get_property $port direction] ne "input"} {
+    return 0
+  }
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return 1
+  }
+  return [expr {[llength [[$bterm getNet] getITerms]] == 0}]
 }
 
 proc check_endpoints {} {
@@ -128,6 +154,7 @@ proc check_endpoints {} {
   puts -nonewline $messages
   set count 0
   set scan_entries 0
+  set unloaded 0
   set listing 0
   foreach line [split $messages "\n"] {
     if {[regexp {There (is|are) [0-9]+ unconstrained endpoint} $line]} {
@@ -137,6 +164,8 @@ proc check_endpoints {} {
     if {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
       if {[scan_entry_pin $name]} {
         incr scan_entries
+      } elseif {[unloaded_input $name]} {
+        incr unloaded
       } else {
         incr count
       }
@@ -146,6 +175,9 @@ proc check_endpoints {} {
   }
   if {$scan_entries > 0} {
     puts "endpoints: $scan_entries scan-in pins of chain heads left to the shift mode"
+  }
+  if {$unloaded > 0} {
+    puts "endpoints: $unloaded input ports that load nothing"
   }
   if {$count > 0} {
     error "$count unconstrained endpoints"

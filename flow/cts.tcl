@@ -18,6 +18,30 @@ foreach corner $repair_corners {
 read_db $layout_dir/9_stitch.odb
 set block [ord::get_db_block]
 
+# The SDC hangs every port budget on the clock pin of a register near the mean
+# arrival. With two modes in one session that pick can land on a register that the
+# budget's clock does not reach in that mode, so each pick is checked.
+proc check_port_references {stage} {
+  foreach {mode sdc} $::timing_modes {
+    set_mode $mode
+    set written $::layout_dir/reports/${stage}_$mode.sdc
+    write_sdc -mode $mode $written
+    set file [open $written]
+    set text [read $file]
+    close $file
+    set references [regexp -all -inline {\-clock \[get_clocks \{?([^\]\}]+)\}?\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text]
+    if {[llength $references] == 0} {
+      error "$mode: no port budget counts from a reference pin"
+    }
+    foreach {match clock pin} $references {
+      if {$clock ni [get_full_name [get_property [get_pins $pin] clocks]]} {
+        error "$mode: port budgets of $clock count from $pin, which $clock does not reach"
+      }
+    }
+  }
+  set_mode func
+}
+
 foreach {mode sdc} $timing_modes {
   set_mode $mode
   read_constraints $sdc
@@ -36,12 +60,73 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_endpoints
 
+# PORT BUFFERS
+# Every port that meets logic gets a buffer of its own at its pin, so the outside
+# sees one known load or driver. Registers, buffers, tie cells and macros count as
+# no logic here.
+proc is_register {master} {
+  foreach pattern $::sequential_masters {
+    if {[string match $pattern [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc meets_logic {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(BUF|TIE)} [$master getName]] && ![is_register $master] && ![$master isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in [list $core_clock $apb_clock] || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![meets_logic $net]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$buffered]
+  set inner [odb::dbNet_create $block port_net_$buffered]
+  if {[$bterm getIoType] eq "INPUT"} {
+    # A kept load, such as a reset test mux on test_mode, is moved behind the
+    # buffer with its cell unchanged.
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $inner
+      $load setDoNotTouch $kept
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xCenter] [$box yCenter]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+detailed_placement
+puts "cts: $buffered ports given a buffer"
+
 # PORT REGISTERS
 # Registers that a lane, writeback or credit port reaches, or that drive a lane
 # output. A register behind a clock gate is reached through that gate.
 proc clock_iterm {inst} {
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK}} {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
       return $iterm
     }
   }
@@ -112,7 +197,6 @@ puts "cts: $port_registers port registers on [dict size $port_sinks] sinks of th
 # The tree builder would give the macros a tree of their own, clocked well ahead
 # of the registers. Their clock pins are taken off before the tree and hung on
 # the register tree after it.
-set macro_iterms {}
 foreach inst [macro_instances] {
   foreach pin $macro_clock_pins {
     set iterm [$inst findITerm $pin]
@@ -120,7 +204,6 @@ foreach inst [macro_instances] {
       error "[$inst getName]/$pin is not on $core_clock"
     }
     $iterm disconnect
-    lappend macro_iterms $iterm
   }
 }
 
@@ -136,14 +219,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # load 50 fF, so the buffer is a strong one rather than a copy of the leaf.
 proc is_tree_cell {master} {
   return [regexp {^(BUF|INV|CKINV)} [$master getName]]
-}
-proc is_register {master} {
-  foreach pattern $::sequential_masters {
-    if {[string match $pattern [$master getName]]} {
-      return 1
-    }
-  }
-  return 0
 }
 set leaf_buffers {}
 set nets [list $clock_net]
@@ -180,6 +255,9 @@ proc driver_location {net} {
 set index 0
 foreach inst [macro_instances] {
   lassign [[$inst findITerm [lindex $macro_clock_pins 0]] getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "[$inst getName] has no shape for its clock pin"
+  }
   set nearest ""
   set nearest_distance 0
   foreach leaf $leaf_buffers {
@@ -227,7 +305,10 @@ puts "cts: $kept cells kept as they are"
 
 # TIMING WITH THE TREE
 # Port budgets count from the mean clock arrival once the tree is built, so both
-# constraint files are read again.
+# constraint files are read again. They are read once only, straight after the
+# tree: the mean that the SDC takes for one mode is thrown off if the other
+# mode's clocks are propagated by then, and in shift mode the APB registers sit
+# on clk.
 set ::clock_tree_built 1
 foreach {mode sdc} $timing_modes {
   set_mode $mode
@@ -237,6 +318,8 @@ foreach {mode sdc} $timing_modes {
 set_mode func
 estimate_parasitics -placement
 check_endpoints
+file mkdir $layout_dir/reports
+check_port_references cts
 
 proc report_scenes {step} {
   foreach {mode sdc} $::timing_modes {
@@ -249,8 +332,26 @@ proc report_scenes {step} {
 }
 report_scenes "tree built"
 
-# SETUP REPAIR
+# ELECTRICAL REPAIR
+# scan_en is held by case analysis in both modes, and the repair leaves held nets
+# alone. It is released for this repair, so that its buffer tree meets the slew
+# limit at every scan flop and clock gate, and then held at its value again.
+set scan_enable [get_ports $scan_enable_port]
+set held {}
+foreach {mode sdc} $timing_modes {
+  set_mode $mode
+  dict set held $mode [sta::pin_case_logic_value [sta::get_port_pin $scan_enable]]
+  unset_case_analysis $scan_enable
+}
 repair_design
+dict for {mode value} $held {
+  set_mode $mode
+  set_case_analysis $value $scan_enable
+}
+set_mode func
+report_scenes "electrical repair"
+
+# SETUP REPAIR
 repair_timing -setup -setup_margin $cts_setup_margin
 report_scenes "setup repaired"
 

@@ -18,6 +18,30 @@ foreach corner $repair_corners {
 read_db $layout_dir/11_route.odb
 set block [ord::get_db_block]
 
+# The SDC hangs every port budget on the clock pin of a register near the mean
+# arrival. With two modes in one session that pick can land on a register that the
+# budget's clock does not reach in that mode, so each pick is checked.
+proc check_port_references {stage} {
+  foreach {mode sdc} $::timing_modes {
+    set_mode $mode
+    set written $::layout_dir/reports/${stage}_$mode.sdc
+    write_sdc -mode $mode $written
+    set file [open $written]
+    set text [read $file]
+    close $file
+    set references [regexp -all -inline {\-clock \[get_clocks \{?([^\]\}]+)\}?\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text]
+    if {[llength $references] == 0} {
+      error "$mode: no port budget counts from a reference pin"
+    }
+    foreach {match clock pin} $references {
+      if {$clock ni [get_full_name [get_property [get_pins $pin] clocks]]} {
+        error "$mode: port budgets of $clock count from $pin, which $clock does not reach"
+      }
+    }
+  }
+  set_mode func
+}
+
 set ::clock_tree_built 1
 foreach {mode sdc} $timing_modes {
   set_mode $mode
@@ -30,6 +54,8 @@ foreach {mode sdc} $timing_modes {
   }
 }
 set_mode func
+file mkdir $layout_dir/reports
+check_port_references finish
 
 # FILL
 # The middles of the macro channels were kept free of cells for the wires that turn
@@ -88,13 +114,15 @@ puts "finish: every one of [llength [$block getRows]] rows filled"
 # FINAL CHECKS
 set antennas [check_antennas]
 file mkdir $layout_dir/reports
-detailed_route -check_only -output_drc [file normalize $layout_dir/reports/finish_drc.rpt]
-set violations 0
-if {[file exists [file normalize $layout_dir/reports/finish_drc.rpt]]} {
-  set report [open [file normalize $layout_dir/reports/finish_drc.rpt]]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
+set drc_report [file normalize $layout_dir/reports/finish_drc.rpt]
+file delete $drc_report
+detailed_route -check_only -output_drc $drc_report
+if {![file exists $drc_report]} {
+  error "the router's check wrote no report of violations"
 }
+set report [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
 puts "finish: $violations DRC violations and $antennas antenna violations in the filled layout"
 
 # FINAL DATABASE AND NETLIST

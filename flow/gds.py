@@ -9,6 +9,7 @@ import sys
 import klayout.db as db
 
 SETTINGS = pathlib.Path(__file__).resolve().parent / "settings.tcl"
+PICTURE_COLOURS = [0x4060FF, 0x40C040, 0xFF4040, 0xFFC000, 0xFF40FF, 0x40E0E0, 0xFFFFFF, 0xA0A0A0]
 SETTING_NAMES = ["tech_lef", "cell_lefs", "macro_lef", "klayout_technology", "klayout_layer_properties",
                  "cell_gds_files", "gds_allow_empty", "picture_layers"]
 
@@ -110,23 +111,34 @@ def main():
 
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
+    options.gds2_write_timestamps = False
     layout.write(args.out, options)
     print(f"gds: {args.out}, {len(used) - 1} cells under {args.top}, {copied} pin shapes copied onto metal")
 
     # PICTURE
-    # The metal layers alone, since the cell outlines and implants hide the wiring.
+    # The signal layers alone, each as outlines in a colour of its own on black,
+    # since cell outlines, implants and the supply mesh hide the wiring.
     if args.picture:
         import klayout.lay as lay
         view = lay.LayoutView()
         view.load_layout(args.out)
         view.load_layer_props(settings["klayout_layer_properties"][0])
-        shown = {(info.layer, info.datatype) for info in
-                 [layout.get_info(layer_index(layout, layer_map, name)) for name in settings["picture_layers"]]}
+        colours = {}
+        for name, colour in zip(settings["picture_layers"], PICTURE_COLOURS):
+            info = layout.get_info(layer_index(layout, layer_map, name))
+            colours[(info.layer, info.datatype)] = colour
         properties = view.begin_layers()
         while not properties.at_end():
             node = properties.current()
-            node.visible = (node.source_layer, node.source_datatype) in shown
+            colour = colours.get((node.source_layer, node.source_datatype))
+            node.visible = colour is not None
+            if colour is not None:
+                node.fill_color = colour
+                node.frame_color = colour
+                node.dither_pattern = 1
+            view.set_layer_properties(properties, node)
             properties.next()
+        view.set_config("background-color", "#000000")
         view.max_hier()
         view.zoom_fit()
         box = top.dbbox()

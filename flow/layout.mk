@@ -67,10 +67,9 @@ $(eval $(call layout_stage,12_finish,finish,$(LAYOUT_DIR)/11_route.odb $(TIMING_
 
 $(ROUTED_DEF) $(ROUTED_NETLIST): $(LAYOUT_DIR)/12_finish.odb
 
-.PHONY: cts route finish
+.PHONY: cts route
 cts: $(LAYOUT_DIR)/10_cts.odb
-route: $(LAYOUT_DIR)/12_finish.odb
-finish: $(LAYOUT_DIR)/12_finish.odb
+route: $(LAYOUT_DIR)/12_finish.odb $(LAYOUT_DIR)/reports/clock_12_finish.txt
 
 # CLOCK TREE REPORT
 # $(call clock_report,STAGE) times the clock pins of a stage at each corner, one

@@ -61,8 +61,22 @@ estimate_parasitics -global_routing
 report_scenes "global route"
 
 # REPAIR ON GLOBAL ROUTES
+# As after the tree, scan_en is released from case analysis for the electrical
+# repair, so its buffer tree is judged on its routes too.
 global_route -start_incremental
+set scan_enable [get_ports $scan_enable_port]
+set held {}
+foreach {mode sdc} $timing_modes {
+  set_mode $mode
+  dict set held $mode [sta::pin_case_logic_value [sta::get_port_pin $scan_enable]]
+  unset_case_analysis $scan_enable
+}
 repair_design
+dict for {mode value} $held {
+  set_mode $mode
+  set_case_analysis $value $scan_enable
+}
+set_mode func
 repair_timing -setup -setup_margin $route_setup_margin
 set before {}
 foreach inst [$block getInsts] {
@@ -98,18 +112,25 @@ if {$antennas > 0} {
 }
 
 # DETAILED ROUTE
+# The router writes its report of violations through no link, and an empty one when
+# it leaves none, so a missing report means that the count is unknown.
+set drc_report [file normalize $layout_dir/reports/route_drc.rpt]
+file delete $drc_report
 set first [lindex [split $signal_layers -] 0]
 set last [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer $first -top_routing_layer $last -or_seed $route_seed \
-  -output_drc [file normalize $layout_dir/reports/route_drc.rpt] -verbose 1
-set antennas [check_antennas -report_file $layout_dir/reports/route_antennas.rpt]
-set violations 0
-if {[file exists [file normalize $layout_dir/reports/route_drc.rpt]]} {
-  set report [open [file normalize $layout_dir/reports/route_drc.rpt]]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
+  -output_drc $drc_report -verbose 1
+if {![file exists $drc_report]} {
+  error "the router wrote no report of violations"
 }
+set report [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+set antennas [check_antennas -report_file $layout_dir/reports/route_antennas.rpt]
 puts "route: $violations DRC violations and $antennas antenna violations after detailed routing"
+if {$antennas > 0} {
+  error "$antennas antenna violations after detailed routing"
+}
 
 global_connect
 check_supplies

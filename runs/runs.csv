@@ -5,3 +5,4 @@ place-d40-a,pre-0aaeea5,40,global placement,-445.0,-374488.4,,,,4826.8,34366,res
 place-d48-a,0c8e674,48,global placement,-210.7,-104252.7,,1115,,6328.0,44397,no timing repair; credit and pending counts in the pick loop
 place-d48-c,f7e4631,48,global placement,-27.8,-152.0,,,,6328.0,48313,deferred column clear; timing repair at placement
 place-d48-d,f7e4631*,48,global placement,-45.0,-4130.4,,,,6180.5,45030,as place-d48-c with the column clear of 0c8e674 (comparison run)
+route-b14,7ed20bd*,48,GDS,55.9,0,6.6,0,0,7379.6,52714,trial build; SDC copy with scan-in and unused APB input delays; sign-off slack +63.5 / +6.1
