@@ -68,3 +68,15 @@ reason = "scan flops are swapped in and stitched into eight chains after the flo
 synth = "build/synth/sphene_sch.v"
 def = "build/layout/12_finish.def"
 gds = "build/layout/sphene_sch.gds"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata"]
+reason = "CLASS_EN holds bits 3:0, and the specification ignores the other write data bits"
+
+# POWER
+# The workload run prints the edges of its steady-state window.
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
