@@ -256,3 +256,13 @@ along short rows and the column clears along short columns.
 
 The block is one flat level, so flat timing across a hierarchy has nothing to add
 to the sign-off timing of this level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f7e4631, after the first full pass through routing and
+sign-off called for no further change of it. At ``WINDOW_DEPTH`` 48 it synthesizes to
+40,898 cells (40,886 standard cells and the 12 macros) with 7,759 flip-flops. Later
+RTL changes need a reason from a report, a review finding or a failing test, and a
+line in ``runs/``.
+

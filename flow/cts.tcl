@@ -108,10 +108,18 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
+    # The port keeps the net of its own name, and the logic moves behind the
+    # buffer, so that no inner net carries a port's name.
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $inner
+      $load setDoNotTouch $kept
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$box xCenter] [$box yCenter]

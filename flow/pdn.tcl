@@ -35,9 +35,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # MACRO GRID
 # The core's M9 straps cross every macro, and stacks drop from them onto the
-# macro's M4 supply stripes.
+# macro's M4 supply stripes. A macro draws its current through a few stacks only,
+# so each stack is as wide as the strap allows: with single cuts the first sign-off
+# read 5.6% of static drop at the macros, against 1.6% at the cells.
 define_pdn_grid -name macros -macro -cells $macro_master -halo $macro_halo
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1 -min_width_layers {M5 M6 M7 M8}
+add_pdn_connect -grid macros -layers {M4 M9} -min_width_layers {M5 M6 M7 M8}
 
 pdngen -failed_via_report $layout_dir/pdn_failed_vias.rpt
 
