@@ -76,8 +76,8 @@ set power_net VDD
 set ground_net VSS
 set rail_width 0.018
 set m9_width 0.5
-set m9_pitch 5.12                       ;# under the 5.89 um span of a macro's stripes less a strap
-set m9_offset 1.28
+set m9_pitch 2.56                       ;# two straps of each supply over every macro, which draws about 5 mW
+set m9_offset 0.64
 set m8_width 0.08                       ;# fits between the stacks of two neighbouring rails
 set m8_pitch 10.8                       ;# forty rows, so every strap lies midway between two rails
 set m8_offset_rows 11.5
