@@ -7,3 +7,5 @@ place-d48-c,f7e4631,48,global placement,-27.8,-152.0,,,,6328.0,48313,deferred co
 place-d48-d,f7e4631*,48,global placement,-45.0,-4130.4,,,,6180.5,45030,as place-d48-c with the column clear of 0c8e674 (comparison run)
 route-b14,7ed20bd*,48,GDS,55.9,0,6.6,0,0,7379.6,52714,trial build; SDC copy with scan-in and unused APB input delays; sign-off slack +63.5 / +6.1
 route-main-1,e8f3107,48,GDS,52.3,0,7.7,0,0,7326.9,51963,make route gds in the main build; committed SDC; hold buffers 1.92%; SLVT 19.4%
+route-main-2,81b2cad,48,GDS,54.4,0,7.5,0,0,7310.0,51876,port buffers keep the port net name; wide macro stacks; sign-off ir 5.1%
+route-main-3,4773dda,48,GDS,55.6,0,6.2,0,0,7389.9,52770,M9 straps at 2.56 um; sign-off ir 2.32%; hold buffers 2.02%; SLVT 18.7%

@@ -2,16 +2,16 @@ name,figure,value
 sphene_sch,bench_issues_per_cycle,2
 sphene_sch,bench_steady_end_ns,2891.9
 sphene_sch,bench_steady_start_ns,391.9
-sphene_sch,cell_area_um2,7326.87
+sphene_sch,cell_area_um2,7389.95
 sphene_sch,core_area_um2,16411.4
 sphene_sch,die_area_um2,16977.3
-sphene_sch,excepted_endpoints,258
+sphene_sch,excepted_endpoints,260
 sphene_sch,exceptions,13
-sphene_sch,hold_slack_ns,0.007452
+sphene_sch,hold_slack_ns,0.005961
 sphene_sch,max_delays_ns,1.25
 sphene_sch,period_ns,1.25
-sphene_sch,power_mw,78.2774
-sphene_sch,setup_slack_ns,0.066705
+sphene_sch,power_mw,78.5257
+sphene_sch,setup_slack_ns,0.065235
 sphene_sch,synth_cells,40886
 sphene_sch,timed_endpoints,33215
-sphene_sch,wire_length_um,557135
+sphene_sch,wire_length_um,561362
