@@ -87,5 +87,10 @@ ci:
 	$(MAKE) vt-share VT_DESIGN=$(PLACED_DEF)
 
 # SIGN-OFF
+# The sign-off command first, then the project's own checks of what it does not
+# measure: scan shift, unknown outputs, SLVT and hold-buffer shares, the clock tree's
+# port registers and insertion delay, and the floorplan targets.
 signoff: all
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) own-checks SCAN_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) clock-report floorplan-check
