@@ -107,3 +107,14 @@ $(GDS) $(ROUTED_PICTURE) &: $(ROUTED_DEF) flow/gds.py flow/settings.tcl
 
 .PHONY: gds
 gds: $(GDS)
+
+# CONGESTION PICTURE
+# Gcells of the global route over the derated capacity, from the router's report.
+CONGESTION_PICTURE := $(LAYOUT_DIR)/$(TOP)_congestion.png
+
+$(CONGESTION_PICTURE): $(LAYOUT_DIR)/11_route.odb flow/congestion_picture.py
+	python3 flow/congestion_picture.py $(LAYOUT_DIR)/reports/route_congestion.rpt $@ \
+		--die $$(awk '/^DIEAREA/ {printf "%.3f %.3f", ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(LAYOUT_DIR)/11_route.def)
+
+.PHONY: congestion-picture
+congestion-picture: $(CONGESTION_PICTURE)

@@ -93,3 +93,14 @@ other at SS).
 Not run: the ECO to the final hold and transition limits, which does not exist
 yet. The final hold uncertainty is 5 ps above the base one, which would leave about
 +1.0 ps of the +6.0 ps, and the final 220 ps transition limit has not been checked.
+
+Congestion
+----------
+
+``doc/images/sphene_sch_congestion.png`` (``make congestion-picture``) marks the
+917 gcells whose global routes exceed the capacity left after the 25% layer
+adjustment, yellow for one track over and red for six. None exceeds the real
+tracks, and global routing reported no overflow. The marks gather along the south
+edge of the matrix region, where the entry fields meet the row and column wires,
+along the west pins of the writeback tags, and under the APB pins on the north
+edge. Detailed routing finished with no violation.
