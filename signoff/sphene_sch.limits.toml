@@ -94,3 +94,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_issues_per_cycle"  # FIGURE issues_per_cycle, the workload's steady-state window
 min = 2.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # 46% starting utilization at 1.4:1, fixed at RTL freeze (16,977 um2)
+max = 17000
