@@ -52,3 +52,11 @@ comma := ,
 # SIMULATION
 # Four-state run of the RTL for the unknown-output check (checks/checks.mk).
 SIM_XPROP_CMD = poppy sim $(XPROP_FILES) --top xprop_tb --seed 1 --threads 1 --build-threads $(CHECK_THREADS)
+
+# ECO EQUIVALENCE
+# The ECO netlist against the routed base netlist (tools/eq_eco.mk). Every register
+# keeps its name in both, so they are paired one to one and no input is held.
+EQ_ECO_FILES := tools/eq_eco.mk tools/eqcheck/eco.yaml.in tools/eqcheck/lib_cover.py
+EQ_ECO_COVER_CMD = python3 tools/eqcheck/lib_cover.py $(foreach lib,$(SYNTH_LIBS),--lib $(lib))
+EQ_ECO_JOB_CMD = sed -e 's|@LIBERTY_FILES@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))|' \
+	-e 's|@THREADS@|$(EQ_THREADS)|' tools/eqcheck/eco.yaml.in
