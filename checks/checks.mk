@@ -8,8 +8,9 @@ VERILATOR ?= verilator
 # Limits of the specification
 SLVT_SHARE_LIMIT := 0.28
 HOLD_SHARE_LIMIT := 0.08
+ECO_TOUCH_LIMIT := 0.03
 
-.PHONY: scan-shift xprop vt-share hold-share own-checks
+.PHONY: scan-shift xprop vt-share hold-share eco-touch own-checks
 
 # SCAN SHIFT
 # Shifts a pattern through every chain of the stitched netlist in Verilator with the
@@ -51,7 +52,21 @@ vt-share: $(VT_DESIGN)
 # HOLD BUFFERS
 HOLD_DESIGN ?= $(ROUTED_DEF)
 
+HOLD_PATTERN ?= hold[0-9]+
+
 hold-share: $(HOLD_DESIGN)
-	python3 checks/hold_share.py $(HOLD_DESIGN) $(addprefix --lef ,$(CHECK_LEFS)) --limit $(HOLD_SHARE_LIMIT)
+	python3 checks/hold_share.py $(HOLD_DESIGN) $(addprefix --lef ,$(CHECK_LEFS)) --limit $(HOLD_SHARE_LIMIT) \
+		--pattern '$(HOLD_PATTERN)'
+
+
+# INSTANCES TOUCHED BY THE ECO
+# Instances added, removed, resized or moved against the base, as a share of the
+# base's standard cells and macros. Fill cells are left out because the ECO places
+# them again.
+ECO_DEF ?= $(BUILD)/eco/13_eco.def
+BASE_DEF ?= $(ROUTED_DEF)
+
+eco-touch: $(BASE_DEF) $(ECO_DEF)
+	python3 checks/eco_touch.py $(BASE_DEF) $(ECO_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --limit $(ECO_TOUCH_LIMIT)
 
 own-checks: xprop scan-shift vt-share hold-share
