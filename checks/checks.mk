@@ -62,11 +62,12 @@ hold-share: $(HOLD_DESIGN)
 # INSTANCES TOUCHED BY THE ECO
 # Instances added, removed, resized or moved against the base, as a share of the
 # base's standard cells and macros. Fill cells are left out because the ECO places
-# them again.
+# them again. A cell that moves without a new size fails it too.
 ECO_DEF ?= $(BUILD)/eco/13_eco.def
 BASE_DEF ?= $(ROUTED_DEF)
 
 eco-touch: $(BASE_DEF) $(ECO_DEF)
-	python3 checks/eco_touch.py $(BASE_DEF) $(ECO_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --limit $(ECO_TOUCH_LIMIT)
+	python3 checks/eco_touch.py $(BASE_DEF) $(ECO_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --limit $(ECO_TOUCH_LIMIT) \
+		--max-untouched-moved 0
 
 own-checks: xprop scan-shift vt-share hold-share

@@ -124,6 +124,7 @@ def main():
     parser.add_argument("eco", type=pathlib.Path, help="DEF after the ECO")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF, repeated")
     parser.add_argument("--limit", type=float, required=True, help="largest share of touched instances, as a fraction")
+    parser.add_argument("--max-untouched-moved", type=int, help="most cells that may move without being resized")
     arguments = parser.parse_args()
 
     try:
@@ -180,6 +181,9 @@ def main():
 
     share = len(touched) / counted
     verdict = "PASS" if share <= arguments.limit else "FAIL"
+    if arguments.max_untouched_moved is not None and len(untouched_moved) > arguments.max_untouched_moved:
+        print(f"eco touch: {len(untouched_moved)} untouched cells moved, over {arguments.max_untouched_moved}")
+        verdict = "FAIL"
     print(f"eco touch: {len(touched)} instances touched, {100 * share:.2f}% of {counted}, "
           f"limit {100 * arguments.limit:g}%, {verdict}")
     return 0 if verdict == "PASS" else 1
