@@ -74,6 +74,10 @@ include flow/layout.mk
 # Scan shift, unknown control outputs, SLVT share and hold-buffer share.
 include checks/checks.mk
 
+# ECO
+# The ECO to the final figures runs on a copy of the routed base (eco/eco.mk).
+include eco/eco.mk
+
 # CONTINUOUS INTEGRATION
 ci:
 	python3 -m pytest -q tests/test_model.py
@@ -90,7 +94,13 @@ ci:
 # The sign-off command first, then the project's own checks of what it does not
 # measure: scan shift, unknown outputs, SLVT and hold-buffer shares, the clock tree's
 # port registers and insertion delay, and the floorplan targets.
+# The ECO database follows under its own configuration, with the checks of its own.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+
 signoff: all
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks SCAN_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) clock-report floorplan-check
+	$(MAKE) eco eco-gds eco-measure
+	signoff run $(ECO_SIGNOFF_CONFIG)
+	$(MAKE) eco-checks

@@ -1,0 +1,99 @@
+include = "signoff/sphene_sch_eco.limits.toml"
+design = "design.json"
+
+# MODES
+# The base constraints with the final hold uncertainty and transition, written by
+# make from eco/final_figures.patch.
+[[mode]]
+name = "func"
+sdc = ["build/eco/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco/constraints/shift.sdc"]
+
+# MACROS
+# The kit ships a typical view only, and a model whose ports differ from the LEF.
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["tb/models/fakeregfile_32x46.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.class_enable", "u_apb.snapshot_request", "u_apb.u_counters.snapshot_ack"]
+reason = "class enables, snapshot request and snapshot acknowledge each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snapshot_index"]
+to = ["u_apb.u_counters.snapshot_value"]
+reason = "the counter index is held with the snapshot request, and the synchronized request loads the snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_counters.snapshot_value"]
+to = ["u_apb.read_data_reg"]
+reason = "the snapshot is held until the synchronized acknowledge lets the APB side take it"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.release_stage", "u_apb.u_core_reset_sync.release_stage"]
+reason = "core reset pin, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb.u_apb_reset_sync.release_stage"]
+reason = "APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_apb.u_apb_reset_sync.release_stage[1]"]
+reason = "synchronized APB reset, which forces the class enables on ahead of their synchronizer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "scan flops are swapped in and stitched into eight chains after the floorplan of the base, and the RTL ties scan_out low; the base netlist that equiv compares against has them"
+
+# FILES
+# The ECO netlist is compared with the routed base netlist.
+[files]
+synth = "build/layout/12_finish.v"
+def = "build/eco/13_eco.def"
+gds = "build/eco/sphene_sch.gds"
+
+# FROZEN
+[frozen]
+start = "build/layout/12_finish.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["FILLER*"]
+reason = "fill is physical only and is laid again around the resized and new cells"
+
+# TARGETS OF THE ECO
+# At most 3% of the base's 52,782 instances added, removed, resized or moved.
+[[goal]]
+figure = "cells_touched"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 1583
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata"]
+reason = "CLASS_EN holds bits 3:0, and the specification ignores the other write data bits"
+
+# POWER
+# The workload run prints the edges of its steady-state window.
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
