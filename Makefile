@@ -69,6 +69,7 @@ eq: $(EQ_DIR)/verdict.txt
 # flow/layout.mk holds the layout stages (place, picture, floorplan-check) and names
 # the netlist and DEF that global placement leaves (PLACED_NETLIST, PLACED_DEF).
 include flow/layout.mk
+include flow/views.mk
 
 # OWN CHECKS
 # Scan shift, unknown control outputs, SLVT share and hold-buffer share.
