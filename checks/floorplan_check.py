@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import pathlib
 import re
 import subprocess
@@ -8,6 +9,7 @@ import sys
 SETTINGS = pathlib.Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 STRAP_MIN_LENGTH_UM = 1.0  # shorter supply wires are the pads of via stacks
+SCAN_PATH_MASTERS = re.compile(r"^(BUF|INV|CKINV|HB)")  # single input A, output Y
 
 
 def read_settings(path):
@@ -32,9 +34,10 @@ def tcl_list(value):
     return [braced or bare for braced, bare in re.findall(r"\{([^{}]*)\}|(\S+)", value)]
 
 
-# Sizes of the cells and sites in LEF files
+# Sizes of the cells and sites, and the fill and decap masters, in LEF files
 def read_lef_sizes(paths):
     sizes = {}
+    spacers = set()
     for path in paths:
         name = None
         for line in open(path):
@@ -43,7 +46,9 @@ def read_lef_sizes(paths):
                 name = words[1]
             elif len(words) >= 4 and words[0] == "SIZE" and name:
                 sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
+            elif words[:3] == ["CLASS", "CORE", "SPACER"] and name:
+                spacers.add(name)
+    return sizes, spacers
 
 
 def statements(text):
@@ -150,7 +155,7 @@ def area_after_scan(master, sizes, twins):
     return width * height
 
 
-def check_utilization(layout, floorplan, core, sizes, settings, failures, figures):
+def check_utilization(layout, floorplan, core, sizes, spacers, settings, failures, figures):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     words = tcl_list(settings["scan_twins"])
     twins = list(zip(words[0::2], words[1::2]))
@@ -161,7 +166,7 @@ def check_utilization(layout, floorplan, core, sizes, settings, failures, figure
     if abs(start / core_area - target) > 0.01:
         failures.append(f"utilization: {100 * start / core_area:.1f}% at the floorplan, target {100 * target:.0f}%")
 
-    placed = sum(sizes[master][0] * sizes[master][1] for master, *_ in layout.components.values())
+    placed = sum(sizes[master][0] * sizes[master][1] for master, *_ in layout.components.values() if master not in spacers)
     limit = float(settings["placed_utilization_limit"])
     figures["placed_utilization_pct"] = f"{100 * placed / core_area:.1f}"
     if placed / core_area > limit:
@@ -226,7 +231,54 @@ def check_macros(layout, sizes, core, settings, failures, figures):
     return boxes
 
 
-def check_keepouts(layout, sizes, boxes, settings, failures, figures):
+def check_channel_blockages(layout, sizes, strips, settings, failures):
+    hard = [box for density, box in layout.blockages if density == 0]
+    for label, strip in strips:
+        if not any(box[0] <= strip[0] + 0.001 and box[2] >= strip[2] - 0.001
+                   and box[1] <= strip[1] + 0.001 and box[3] >= strip[3] - 0.001 for box in hard):
+            failures.append(f"keep-outs: {label} has no blockage in its middle")
+    inside = 0
+    for master, x, y, orient, status in layout.components.values():
+        if x is None or master == settings["macro_master"]:
+            continue
+        width, height = sizes[master]
+        if any(overlaps((x, y, x + width, y + height), box) for box in hard):
+            inside += 1
+    if inside:
+        failures.append(f"keep-outs: {inside} cells lie in placement blockages")
+
+
+# The finish stage lifts the channel blockages so that fill can close the rows, so
+# the strips that they covered are checked instead. Fill must cover part of each
+# strip, or the strip is not where the rows are and the check would find nothing.
+def check_channel_middles(layout, sizes, spacers, strips, settings, failures, figures):
+    fill = [0.0] * len(strips)
+    intruders = []
+    for name, (master, x, y, orient, status) in layout.components.items():
+        if x is None or master == settings["macro_master"]:
+            continue
+        width, height = sizes[master]
+        cell = (x, y, x + width, y + height)
+        for index, (label, strip) in enumerate(strips):
+            if not overlaps(cell, strip):
+                continue
+            if master in spacers:
+                fill[index] += (min(cell[2], strip[2]) - max(cell[0], strip[0])) * (min(cell[3], strip[3]) - max(cell[1], strip[1]))
+            else:
+                intruders.append((name, master, label))
+    for name, master, label in intruders[:5]:
+        failures.append(f"keep-outs: {name} ({master}) lies in the middle of {label}")
+    if len(intruders) > 5:
+        failures.append(f"keep-outs: {len(intruders)} cells lie in channel middles in all")
+    for area, (label, strip) in zip(fill, strips):
+        if area == 0:
+            failures.append(f"keep-outs: the middle of {label} holds no fill, so its rows were not found")
+    strip_area = sum((strip[2] - strip[0]) * (strip[3] - strip[1]) for label, strip in strips)
+    figures["channel_middle_fill_pct"] = f"{100 * sum(fill) / strip_area:.1f}" if strip_area else "none"
+    figures["channel_middle_cells"] = str(len(intruders))
+
+
+def check_keepouts(layout, sizes, spacers, boxes, lifted, settings, failures, figures):
     halo = float(settings["macro_halo"])
     halos = [(x1 - halo, y1 - halo, x2 + halo, y2 + halo) for x1, y1, x2, y2, *_ in boxes.values()]
     intruders = 0
@@ -244,29 +296,21 @@ def check_keepouts(layout, sizes, boxes, settings, failures, figures):
 
     # Each channel between two facing pin edges keeps its middle free of cells
     clear = float(settings["channel_clear_width"])
-    hard = [box for density, box in layout.blockages if density == 0]
     order = sorted(boxes.values())
-    channels = 0
+    strips = []
     for left, right in zip(order, order[1:]):
         if (left[4], right[4]) != ("FN", "N"):
             continue
-        channels += 1
         middle = (left[2] + right[0]) / 2
-        if not any(box[0] <= middle - clear / 2 + 0.001 and box[2] >= middle + clear / 2 - 0.001
-                   and box[1] <= left[1] + 0.001 and box[3] >= left[3] - 0.001 for box in hard):
-            failures.append(f"keep-outs: the channel at x {left[2]:.2f} to {right[0]:.2f} has no blockage in its middle")
-    figures["channels"] = str(channels)
-    if channels != 2 * len(tcl_list(settings["slice_order"])):
-        failures.append(f"keep-outs: {channels} channels between macros, two in each slice group expected")
-    inside = 0
-    for master, x, y, orient, status in layout.components.values():
-        if x is None or master == settings["macro_master"]:
-            continue
-        width, height = sizes[master]
-        if any(overlaps((x, y, x + width, y + height), box) for box in hard):
-            inside += 1
-    if inside:
-        failures.append(f"keep-outs: {inside} cells lie in placement blockages")
+        strips.append((f"the channel at x {left[2]:.2f} to {right[0]:.2f}",
+                       (middle - clear / 2, left[1], middle + clear / 2, left[3])))
+    figures["channels"] = str(len(strips))
+    if len(strips) != 2 * len(tcl_list(settings["slice_order"])):
+        failures.append(f"keep-outs: {len(strips)} channels between macros, two in each slice group expected")
+    if lifted:
+        check_channel_middles(layout, sizes, spacers, strips, settings, failures, figures)
+    else:
+        check_channel_blockages(layout, sizes, strips, settings, failures)
 
     # The matrix cells stay in their region, which is filled to about the planned density
     if "matrix" not in layout.regions or "matrix" not in layout.groups:
@@ -283,6 +327,8 @@ def check_keepouts(layout, sizes, boxes, settings, failures, figures):
         failures.append(f"keep-outs: {outside} matrix cells lie outside the matrix region")
     area = 0.0
     for master, x, y, orient, status in layout.components.values():
+        if master in spacers:
+            continue
         width, height = sizes[master]
         if x is not None and overlaps((x, y, x + width, y + height), region):
             dx = min(x + width, region[2]) - max(x, region[0])
@@ -357,6 +403,25 @@ def check_layers(layout, settings, failures, figures):
             failures.append(f"supply layers: no supply wire on {layer}")
 
 
+# Scan inputs and ports that a net reaches directly or through buffers and
+# inverters, each with the number of those cells on the way
+def scan_fanout(layout, by_pin, start):
+    found = []
+    visited = {start}
+    queue = collections.deque([(start, 0)])
+    while queue:
+        net, buffers = queue.popleft()
+        for inst, pin in layout.nets[net]:
+            if inst == "PIN" or pin == "SI":
+                found.append((inst, pin, buffers))
+            elif pin == "A" and SCAN_PATH_MASTERS.match(layout.components[inst][0]):
+                output = by_pin.get((inst, "Y"))
+                if output is not None and output not in visited:
+                    visited.add(output)
+                    queue.append((output, buffers + 1))
+    return found
+
+
 def check_chains(layout, settings, failures, figures):
     count = int(settings["scan_chain_count"])
     falling = [p.replace("*", ".*") for p in tcl_list(settings["falling_edge_masters"])]
@@ -364,24 +429,33 @@ def check_chains(layout, settings, failures, figures):
     for net, pins in layout.nets.items():
         for inst, pin in pins:
             by_pin[(inst, pin)] = net
-    loads = {}
-    for net, pins in layout.nets.items():
-        loads[net] = [(inst, pin) for inst, pin in pins]
     scan_flops = {name for name, (master, *_) in layout.components.items() if re.match(r"SDF[HL]", master)}
+    if not scan_flops:
+        failures.append("chains: no scan flops in the design")
 
+    # Repair puts port buffers, rebuffers and hold buffers into the chains after
+    # stitching, so every hop is traced through them.
     lengths = []
+    buffer_counts = []
     seen = set()
     for chain in range(count):
         net = by_pin.get(("PIN", f"{settings['scan_in_port']}[{chain}]"))
+        scan_out = f"{settings['scan_out_port']}[{chain}]"
         flops = []
+        buffers = 0
         while net is not None:
-            following = [inst for inst, pin in loads[net] if pin == "SI"]
-            if ("PIN", f"{settings['scan_out_port']}[{chain}]") in loads[net] and not following:
+            fanout = scan_fanout(layout, by_pin, net)
+            following = [(inst, depth) for inst, pin, depth in fanout if pin == "SI"]
+            ends = [depth for inst, pin, depth in fanout if inst == "PIN" and pin == scan_out]
+            if ends and not following:
+                buffers += ends[0]
                 break
             if len(following) != 1:
-                failures.append(f"chains: chain {chain} splits or ends after {len(flops)} flops")
+                failures.append(f"chains: chain {chain} splits or ends after {len(flops)} flops, "
+                                f"{len(following)} scan inputs follow net {net}")
                 break
-            inst = following[0]
+            inst, depth = following[0]
+            buffers += depth
             if inst in seen:
                 failures.append(f"chains: {inst} is reached twice")
                 break
@@ -389,12 +463,14 @@ def check_chains(layout, settings, failures, figures):
             flops.append(inst)
             net = by_pin.get((inst, "QN"))
         else:
-            failures.append(f"chains: chain {chain} does not reach {settings['scan_out_port']}[{chain}]")
+            failures.append(f"chains: chain {chain} does not reach {scan_out}")
         kinds = [any(re.match(p, layout.components[f][0]) for p in falling) for f in flops]
         if any(b and not a for a, b in zip(kinds, kinds[1:])):
             failures.append(f"chains: chain {chain} has a falling-edge flop after a rising-edge one")
         lengths.append(len(flops))
+        buffer_counts.append(buffers)
     figures["chain_lengths"] = " ".join(str(n) for n in lengths)
+    figures["chain_buffers"] = " ".join(str(n) for n in buffer_counts)
     if lengths and max(lengths) - min(lengths) > 1:
         failures.append(f"chains: lengths {min(lengths)} to {max(lengths)} are not balanced")
     missing = scan_flops - seen
@@ -411,19 +487,31 @@ def main():
 
     settings = read_settings(args.settings)
     lefs = [settings["tech_lef"], settings["macro_lef"]] + tcl_list(settings["cell_lefs"])
-    sizes = read_lef_sizes(lefs)
+    sizes, spacers = read_lef_sizes(lefs)
     for path in (args.placed, args.floorplan):
         if not pathlib.Path(path).is_file():
             raise SystemExit(f"FAIL: {path} is missing")
     layout = Def(args.placed)
     floorplan = Def(args.floorplan)
 
+    # MODE
+    # A filled DEF is told by its fill cells. The finish stage lifts the channel
+    # blockages before fill, and only then are the channel middles checked instead.
+    fill = sum(1 for master, *_ in layout.components.values() if master in spacers)
+    lifted = fill > 0 and not layout.blockages
+    if fill == 0:
+        print(f"mode: before fill, {len(layout.blockages)} placement blockages, channel blockages checked")
+    elif lifted:
+        print(f"mode: after fill, {fill} fill and decap cells, placement blockages lifted, channel middles checked for cells")
+    else:
+        print(f"mode: after fill, {fill} fill and decap cells, {len(layout.blockages)} placement blockages, channel blockages checked")
+
     failures = []
     figures = {}
     core = check_outline(layout, sizes, settings, failures, figures)
-    check_utilization(layout, floorplan, core, sizes, settings, failures, figures)
+    check_utilization(layout, floorplan, core, sizes, spacers, settings, failures, figures)
     boxes = check_macros(layout, sizes, core, settings, failures, figures)
-    check_keepouts(layout, sizes, boxes, settings, failures, figures)
+    check_keepouts(layout, sizes, spacers, boxes, lifted, settings, failures, figures)
     check_pins(layout, settings, failures, figures)
     check_layers(layout, settings, failures, figures)
     check_chains(layout, settings, failures, figures)
