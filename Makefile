@@ -94,14 +94,17 @@ ci:
 # SIGN-OFF
 # The sign-off command first, then the project's own checks of what it does not
 # measure: scan shift, unknown outputs, SLVT and hold-buffer shares, the clock tree's
-# port registers and insertion delay, and the floorplan targets.
-# The ECO database follows under its own configuration, with the checks of its own.
+# port registers and insertion delay, and the floorplan targets. The ECO database
+# follows under its own configuration, with the checks of its own, and the hand-off
+# views of both databases come last.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
 signoff: all
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks SCAN_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) clock-report floorplan-check
+	python3 checks/floorplan_check.py --def $(ROUTED_DEF)
 	$(MAKE) eco eco-gds eco-measure
 	signoff run $(ECO_SIGNOFF_CONFIG)
 	$(MAKE) eco-checks
+	$(MAKE) views
