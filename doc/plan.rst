@@ -240,8 +240,9 @@ that the flow derived from it (run place-d48-c in ``runs/``).
      - 134.2 x 44.8 um, 50% full after scan
      - matrix cells' area / 0.5, width to height 3, above the macro band
    * - M9 straps
-     - 0.5 um every 5.12 um
-     - at least one strap of each supply over every macro's 5.9 um stripe span
+     - 0.5 um every 2.56 um
+     - two straps of each supply over every macro, which draws about 5 mW in the
+       power check (``runs/2026-12-21-signoff-base.rst``)
    * - M8 straps
      - 0.08 um every 10.8 um
      - midway between two rails, so every rail keeps its via stacks
@@ -266,3 +267,30 @@ sign-off called for no further change of it. At ``WINDOW_DEPTH`` 48 it synthesiz
 RTL changes need a reason from a report, a review finding or a failing test, and a
 line in ``runs/``.
 
+
+ECO to the final figures
+------------------------
+
+The base closes at the base hold uncertainty (5 ps) and transition (300 ps) and stays
+the fallback tape-out point. The final figures (10 ps and 220 ps) are met by an ECO on
+the routed base, with RTL, macros, clock tree, pins and outline left as they are.
+``make eco`` runs ``eco/eco.tcl`` on a copy of the base database, with the base
+constraints patched to the final figures by ``eco/final_figures.patch``.
+
+- Transition is mended at its driver first. Each driver of a net over 198 ps (220 ps
+  less a 10% margin for extraction) is upsized one drive step within its family and
+  threshold flavour, in passes, and only nets that the largest driver cannot mend are
+  buffered.
+- Hold is mended with a delay cell in front of the data pin of each end under 4 ps.
+  The clock tree's cells and nets are dont_touch throughout.
+- Untouched cells are locked through legalization, so only new and resized cells
+  move. The wires of every net on a changed cell are removed, the global route is
+  updated incrementally, and the router lays those nets again. Fill follows.
+- At most 3% of the base's instances may be touched, hold buffers stay under 8% of
+  the cell area and SLVT at most 28% of the cells.
+
+On the base, only the scan enable tree missed the final transition and only scan-in
+pins lay near the final hold margin (``runs/2026-12-21-eco-base-at-final.rst``), so
+the ECO touches 55 instances (``runs/2026-12-21-eco-rounds.rst``). The ECO netlist is
+proved equal to the routed base netlist, and the ECO database has its own sign-off
+configuration, ``signoff/sphene_sch_eco.toml``.

@@ -249,6 +249,8 @@ check_untouched "transition repair"
 # HOLD
 # A delay cell goes in front of each end under the target, at the end's data pin,
 # and a second one where the first is not enough.
+# The kit's HB delay cells are weak xp cells, which the flow never uses, so the
+# smallest buffer serves as the delay cell.
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_cells 0
 for {set pass 1} {$pass <= 3} {incr pass} {
