@@ -15,3 +15,20 @@ sphene_sch,setup_slack_ns,0.065235
 sphene_sch,synth_cells,40886
 sphene_sch,timed_endpoints,33215
 sphene_sch,wire_length_um,561362
+sphene_sch_eco,bench_issues_per_cycle,2
+sphene_sch_eco,bench_steady_end_ns,2891.9
+sphene_sch_eco,bench_steady_start_ns,391.9
+sphene_sch_eco,cell_area_um2,7391.16
+sphene_sch_eco,cells_touched,85
+sphene_sch_eco,core_area_um2,16411.4
+sphene_sch_eco,die_area_um2,16977.3
+sphene_sch_eco,excepted_endpoints,260
+sphene_sch_eco,exceptions,13
+sphene_sch_eco,hold_slack_ns,0.003955
+sphene_sch_eco,max_delays_ns,1.25
+sphene_sch_eco,period_ns,1.25
+sphene_sch_eco,power_mw,78.5271
+sphene_sch_eco,setup_slack_ns,0.065252
+sphene_sch_eco,synth_cells,52770
+sphene_sch_eco,timed_endpoints,33215
+sphene_sch_eco,wire_length_um,561403
