@@ -9,3 +9,6 @@ route-b14,7ed20bd*,48,GDS,55.9,0,6.6,0,0,7379.6,52714,trial build; SDC copy with
 route-main-1,e8f3107,48,GDS,52.3,0,7.7,0,0,7326.9,51963,make route gds in the main build; committed SDC; hold buffers 1.92%; SLVT 19.4%
 route-main-2,81b2cad,48,GDS,54.4,0,7.5,0,0,7310.0,51876,port buffers keep the port net name; wide macro stacks; sign-off ir 5.1%
 route-main-3,4773dda,48,GDS,55.6,0,6.2,0,0,7389.9,52770,M9 straps at 2.56 um; sign-off ir 2.32%; hold buffers 2.02%; SLVT 18.7%
+eco-measure-base,95268fe,48,timing at final figures,55.6,0,1.2,,,7389.9,52770,base layout against 10 ps hold uncertainty and 220 ps transition; 14 scan-enable nets over 220 ps (worst 268.4); no hold miss
+eco-1,56f8aa6*,48,ECO edits (stopped),55.6,0,5.1,,,,53343,stock slew and hold repairs: 573 cells added and 116 resized for 7 hold ends and 47 slews; 5 untouched cells moved; not routed
+eco-2,56f8aa6,48,GDS,55.6,0,4.5,0,0,7391.2,52777,own upsizing of 48 drivers and 7 delay cells; 55 instances touched; sign-off +65.3 / +4.0 at 10 ps; worst transition 195.8 ps
