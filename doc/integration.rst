@@ -3,113 +3,239 @@ Integration notes
 
 Sphene-SCH is delivered as one hardened block, ``sphene_sch``, with
 ``WINDOW_DEPTH`` fixed at 48 and the other parameters at their defaults. Four copies
-sit in each shader core, each butting its south edge against the decode and
-operand-collector column. This note lists what the core must provide and what it
-gets.
+sit in each shader core, each with its south edge butted against the decode and
+operand-collector column. The die is 153.738 x 110.430 um. What the ports do is
+fixed in *Sphene-SCH interface*. These notes give what the core must provide and
+what it gets.
+
+Databases
+---------
+
+We hand over two routed databases with the same outline, pins, clock tree and
+function, so either can stand in for the other at the top. The ECO database meets
+the final figures of the specification (hold uncertainty 10 ps, maximum transition
+220 ps) and is the one to integrate. The base database was signed off at the base
+figures (5 ps, 300 ps) and stays the fallback tape-out point.
+
+========  ======================  ===============================  ===============================
+Database  Built by                Constraints                      Database and GDS
+========  ======================  ===============================  ===============================
+base      ``make route gds``      ``constraints/*.sdc``            ``build/layout/12_finish.odb``,
+                                                                   ``build/layout/sphene_sch.gds``
+ECO       ``make eco eco-gds``    ``build/eco/constraints/*.sdc``  ``build/eco/13_eco.odb``,
+                                                                   ``build/eco/sphene_sch.gds``
+========  ======================  ===============================  ===============================
+
+The DEF and netlist lie beside each database. The ECO constraints are the base ones
+with ``eco/final_figures.patch`` applied by make. The ECO itself is the script
+``eco/eco.tcl``, which ``make eco`` runs on a copy of the routed base. It upsizes
+drivers of the scan-enable buffer tree and adds delay cells at the scan-in pins
+nearest the final hold margin. Every other cell keeps its size and place, and the
+ECO netlist is compared with the routed base netlist by the equivalence checker
+(``make eq-eco``). Its sign-off configuration is ``signoff/sphene_sch_eco.toml``.
 
 Views
 -----
 
-``make`` builds every view from the repository. The hand-off set for each routed
-database (base and ECO) is:
+``make views`` writes the views of both databases into ``build/views/base`` and
+``build/views/eco``, and ``make views-base`` or ``make views-eco`` writes one set.
+It never starts a layout run, so the database must be built first.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
+===============  ==========================================  ===========================
+View             Files                                       Content
+===============  ==========================================  ===========================
+GDS              ``sphene_sch.gds``                          merged layout
+abstract         ``sphene_sch.lef``                          our own, with M9 supply pins
+Liberty          ``sphene_sch_ss.lib``, ``_tt``, ``_ff``      functional mode models
+SPEF             ``sphene_sch_ss.spef``, ``_tt``, ``_ff``     one extraction, three names
+netlist          ``sphene_sch.v``, ``sphene_sch_pg.v``        without and with supplies
+SDC              ``func.sdc``, ``shift.sdc``                 as signed off
+model check      ``model_check.txt``                         models against the block
+===============  ==========================================  ===========================
 
-   * - View
-     - Use
-   * - GDS
-     - merged layout of the block, cells and macros included
-   * - LEF
-     - abstract for placement and routing at the core level
-   * - Liberty
-     - timing model at the slow and fast corners, each written in a session of
-       its own
-   * - Verilog netlist
-     - final netlist with scan stitched
-   * - SPEF
-     - extracted parasitics of the final layout
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
-   * - pin order
-     - ``pins/south.csv``, ``pins/west.csv`` and ``pins/north.csv``
+The kit has no layout of ``fakeregfile_32x46``, so the twelve macros stay empty
+cells in the GDS for the top to fill. The abstract holds the 707 signal pins,
+``VDD`` and ``VSS`` as M9 pins, and obstructions on M1 to M9 that leave a window
+around each pin. M9 is closed between the supply pins, so the top routes no signal
+over the block. The kit has one set of extraction rules, so the three SPEF files
+are copies of one extraction, named by corner. The netlists leave out taps and
+fill. The SDCs beside the ECO views carry the final figures.
 
-Clocks and resets
+The models are at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each
+is written in a session of its own from ``func.sdc`` less its ``set_driving_cell``
+line, because the model would otherwise count the clock port's driver into every
+arc. Each set is compared with the block at 120 setup, hold and clock-to-output
+figures over the three corners, and agrees within 0.7 ps for both databases (the
+target fails beyond 5 ps). ``make views`` also checks the ports of every view
+against the RTL, the outline against the DEF and the pin sides and order against
+``pins/``.
+
+When the top times with the models, note that:
+
+- The models must be timed with propagated clocks. Their arcs count from an ideal
+  edge at ``clk`` and ``pclk`` and include the block's own clock tree.
+- The clock-to-output arcs carry no derate, while the setup and hold checks carry
+  the SDC's. The top applies its own derate to the output arcs and its own
+  uncertainty.
+- The timer that writes the models drops exceptions given with ``-through`` or
+  ``-to``, here the one-period bound on ``scan_out``, so the model may be tighter
+  than the block's SDC on those pins.
+- Scan shift is not modelled, and is timed flat at the top from ``shift.sdc``.
+- The macro has a typical view only, so paths through it are estimates at SS and
+  FF. No port path passes a macro.
+- Both SDCs read the sign-off command's SDC procedures, which give the mean-arrival
+  reference of the port budgets, so a top that reads them unchanged needs them too.
+
+Pins and abutment
 -----------------
 
-- ``clk`` is the core clock at 800 MHz. The block's registers at the lane ports
-  share one sub-tree, so the port budgets below count from the mean arrival of
-  ``clk`` at those registers.
-- ``pclk`` runs the APB registers at up to 100 MHz and has no phase relation to
-  ``clk``.
-- ``rst_n`` and ``presetn`` may assert at any time and must stay low for at least
-  three cycles of their own clock. ``rst_n`` must also reset the operand collectors
-  and the memory and SFU pipelines, and may rise only when no writeback tag or
-  credit return from before the reset can still arrive. The window reuses every
-  entry after a core reset and cannot tell an old tag from a new one.
+The pin order of each edge is a CSV file in ``pins/``, written by
+``pins/make_pin_order.py``. After a comment line and the header ``pin,group``, each
+line names one port bit and its group, in order along the edge. The generator
+checks the count of each edge and that no pin is listed twice, and pin placement
+stops on a pin the netlist lacks or a port that no file lists. Pins take the edge's
+two layers in turn, starting with the first, each on the nearest track of its layer
+and 0.4 um deep. The exact positions are those of the abstract.
+
+=====  ===================  ==============  ====  ======  =========
+Edge   File                 Order           Pins  Layers  Pitch
+=====  ===================  ==============  ====  ======  =========
+south  ``pins/south.csv``   west to east    586   M5, M7  0.25 um
+west   ``pins/west.csv``    south to north  18    M4, M6  0.864 um
+north  ``pins/north.csv``   west to east    103   M5, M7  0.864 um
+=====  ===================  ==============  ====  ======  =========
+
+The south row is centred on the core and spans 146.25 um. It is bit-sliced in the
+column's own order, so the lane wires run straight across the abutment. Slice 1
+(instruction bits 91:46), slice 0 (bits 45:0) and slice 2 (bits 137:92) follow from
+west to east. Each interleaves ``dec0``, ``dec1``, ``iss0`` and ``iss1`` bit by bit,
+and the lane controls (valid, ready, warp and tag) sit in the middle of slice 0.
+
+The west edge carries the two writeback ports and then ``cr_return``, centred
+between the top of the macro band and the top of the core. The north edge carries
+the APB request pins, then ``pclk``, ``presetn``, ``clk`` and ``rst_n``, then the APB
+response pins and last the test pins, centred on the core. The east edge and the
+rest of the north and west edges face the tensor array and carry no pins. The block
+routes its signals on M1 to M7 and its power mesh on M8 and M9.
+
+Clocks
+------
+
+``clk`` runs at 800 MHz in the functional mode and at 100 MHz in scan shift.
+``pclk`` runs the APB registers at 100 MHz, asynchronous to ``clk``, and is not used
+in scan shift. Every crossing between the two passes a synchronizer or the counter
+snapshot handshake inside the block, so the top needs no phase relation between
+them.
+
+The port budgets count from the mean arrival of ``clk`` at the port registers, the
+registers behind the lane, writeback and credit inputs and ahead of ``dec*_ready``
+and the issue outputs. The clock tree puts them all on one sub-tree, and in the
+base sign-off they lay within 21.1 ps of the mean arrival.
+
+The top balances its tree to the block's ``clk`` pin against the block's insertion
+delay. The base sign-off (``runs/2026-12-21-signoff-base.rst``) gives a mean arrival
+of 278 ps at SS, with 48.0 ps of skew over all registers. The same run reads
+205 ps at TT and 163 ps at FF, and 155 ps for ``pclk`` at SS
+(``build/signoff/sphene_sch/report.json``). The flow's own clock report of that
+layout (``build/layout/reports/clock_12_finish.txt``) reads 300.7, 220.3 and
+174.9 ps with the flow's extraction, which the models carry. The ECO leaves the
+clock tree as it is.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` assert asynchronously at any time and are released
+through a two-stage synchronizer in each domain that they reach. Paths from both
+are bounded to one core period inside the block. Section Resets of *Sphene-SCH
+interface* gives the exact edges, which come to this:
+
+- Core reset alone (``rst_n`` low) takes ``dec*_ready`` and ``iss*_valid`` low at
+  once and empties the window. Credits return to ``CLASS_CREDITS`` (8 of each
+  class), and pending counts and core counters clear. ``CLASS_EN`` keeps its value.
+  ``dec*_ready`` is first high in the cycle after the third ``clk`` edge that samples
+  ``rst_n`` high. Counter reads during core reset end with ``apb_pslverr``.
+- APB reset alone (``presetn`` low) takes the APB outputs low at once and returns
+  ``CLASS_EN`` to ``0xF``, which the core sees within three ``clk`` cycles. Traffic
+  continues.
+
+A core reset must also reset the operand collectors and the memory and SFU return
+paths, and ``rst_n`` may be released only when no tag or credit return from before
+the reset can still arrive. The window reuses every entry after reset and cannot
+tell an old tag from a new one, and a stale credit would let it issue beyond the
+collector's room.
 
 Port timing
 -----------
 
 The specification's budgets, against the mean clock arrival at the port registers:
 
-.. list-table::
-   :header-rows: 1
+=====================  ===========  ==========================  ========================
+Ports                  Input delay  Output delay                Driver and load
+=====================  ===========  ==========================  ========================
+``dec*``               500 ps       560 ps (``dec*_ready``)     BUFx2 driver, 3 fF load
+``iss*``                            560 ps                      3 fF load
+``wb_*``, ``cr_*``     680 ps                                   BUFx2 driver
+``apb_*``              4.5 ns       4.5 ns                      BUFx2 driver, 5 fF load
+=====================  ===========  ==========================  ========================
 
-   * - Ports
-     - Input delay
-     - Output delay
-     - Load or driver
-   * - ``dec*``
-     - 500 ps
-     - 560 ps (``dec*_ready``)
-     - BUFx2 driver, 3 fF load
-   * - ``iss*``
-     -
-     - 560 ps
-     - 3 fF load
-   * - ``wb_*``, ``cr_*``
-     - 680 ps
-     -
-     - BUFx2 driver
-   * - ``apb_*``
-     - 4.5 ns
-     - 4.5 ns
-     - BUFx2 driver, 5 fF load
+``rst_n``, ``presetn``, ``scan_in``, ``scan_out`` and the paths between ``clk`` and
+``pclk`` are bounded to one core period. The issue lanes have no ready, so the
+collector must take whatever the credits allow.
 
-``rst_n``, ``presetn`` and the paths between ``clk`` and ``pclk`` are bounded to
-one core period. In scan shift every port has 4.5 ns on each side of a 10 ns
-``clk``.
+The block's hold at the lane inputs assumes a driver no faster than
+``BUFx2_ASAP7_75t_R``, the driving cell of the signed-off SDC. With an ideal input
+edge at FF, ``dec0_instr[6]`` read 0.7 ps short of hold on the base and 5.3 ps short
+at the final 10 ps uncertainty in the model comparison session. These are not
+sign-off figures, but a stronger driver at the top needs its own hold check of the
+lane inputs against the models.
 
-Pins and floorplan
-------------------
+Supply and power
+----------------
 
-The 586 decode and issue pins lie on the south edge in the bit-sliced order of
-``pins/south.csv``, which matches the column's own order, so the lane wires run
-straight. Writeback tags and credit returns enter on the west edge. APB, clocks,
-resets and test pins enter on the north edge. The east edge and the rest of the
-north and west edges face the tensor array and carry no pins. Signal routing
-inside the block uses M1 to M7. M8 and M9 carry the power mesh, whose M9 straps are
-the block's ``VDD`` and ``VSS`` pins and must be joined from above.
+``VDD`` and ``VSS`` are the M9 straps of the mesh, 0.5 um wide, with one of each
+supply every 2.56 um over the full height. The block has no ring, and the top
+joins every strap from above.
 
-Operand collector
------------------
+========  =======================================  =====  ======================================
+Database  Static drop, worst rail                  Limit  Run
+========  =======================================  =====  ======================================
+base      2.32%                                    2.5%   ``runs/2026-12-21-signoff-base.rst``
+ECO       2.32%                                    2.5%   ``runs/2026-12-21-eco-signoff.rst``
+========  =======================================  =====  ======================================
 
-- ``cr_return[c]`` must pulse once for each issue of class ``c`` that the
-  collector has finished with. The block starts with ``CLASS_CREDITS`` (8) credits
-  of each class. A pulse beyond that is dropped and counted.
-- Every load and transcendental (memory or SFU class with a valid destination)
-  returns its ``iss*_tag`` exactly once on the writeback port of its class. No
-  other instruction returns a tag.
-- The issue lanes have no ready. The collector must accept whatever the credits
-  allow.
+The drop is computed with each macro at its Liberty's internal power plus the
+assumed 0.8 mW, about 5.2 mW a macro (``runs/2026-12-21-first-signoff.rst``). That
+is well above the specification's assumption of 0.8 mW per macro. These figures are
+the block's share of the 2.5%, measured from its M9 pins, and the drop of the
+core's grid down to those pins adds to them.
 
-Test
-----
+Power at the sustained workload is 78.5 mW, of which 62.9 mW is in the macros
+(base sign-off). The macro figures rest on a typical-only view and are estimates,
+and the activity comes from a run without cell delays, so glitch power is left out.
 
-``test_mode`` high moves the APB registers onto ``clk`` and bypasses the reset
-synchronizers. ``scan_en`` high shifts eight chains from ``scan_in[n]`` to
-``scan_out[n]`` on ``clk``. The chains start with the falling-edge registers of the
-macro inputs. The two flip-flops of each of the three reset synchronizers are not
-in any chain.
+Test and scan
+-------------
+
+Scan shift runs with ``test_mode`` and ``scan_en`` high and ``clk`` at 100 MHz.
+Test mode moves the APB registers onto ``clk`` and bypasses the reset
+synchronizers, so ``rst_n`` and ``presetn`` then drive their domains directly. The
+tester pins have 4.5 ns of input and output delay against the mean arrival, with a
+BUFx2 driver and a 5 fF load.
+
+- Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold 969
+  flops and chain 7 holds 970, which covers every register but the six of the three
+  reset synchronizers.
+- The chains are stitched by location after placement. The flops are cut into
+  eight strips from west to east, chain 0 the westmost, and each chain runs through
+  its strip in bands of ten rows from south to north.
+- Each chain takes its falling-edge flops first (37 in chains 0 and 4, 38 in the
+  others), so ``scan_in`` is taken at the falling edge of ``clk``. The only change of
+  edge along a chain is from falling to rising, which needs no lock-up latch.
+- The ASAP7 scan flop has only an inverted output, so ``make scan-shift`` reads
+  chains 0 to 6 inverted from end to end and chain 7 not. No separate chain file is
+  written, so a test-pattern generator at the top traces the chains from the
+  netlist.
+- ``scan_en`` feeds a buffer tree to every scan flop and to the test enable of the
+  clock gates. It is constant in both signed-off modes, so only its transitions are
+  checked, not its delay. Capture with ``test_mode`` high and ``scan_en`` low is not
+  a signed-off mode.
