@@ -12,3 +12,5 @@ route-main-3,4773dda,48,GDS,55.6,0,6.2,0,0,7389.9,52770,M9 straps at 2.56 um; si
 eco-measure-base,95268fe,48,timing at final figures,55.6,0,1.2,,,7389.9,52770,base layout against 10 ps hold uncertainty and 220 ps transition; 14 scan-enable nets over 220 ps (worst 268.4); no hold miss
 eco-1,56f8aa6*,48,ECO edits (stopped),55.6,0,5.1,,,,53343,stock slew and hold repairs: 573 cells added and 116 resized for 7 hold ends and 47 slews; 5 untouched cells moved; not routed
 eco-2,56f8aa6,48,GDS,55.6,0,4.5,0,0,7391.2,52777,own upsizing of 48 drivers and 7 delay cells; 55 instances touched; sign-off +65.3 / +4.0 at 10 ps; worst transition 195.8 ps
+release-1.0-base,5e197d8,48,GDS,55.6,0,6.2,0,0,7389.9,52770,clean-checkout make signoff and signoff --release; SIGNOFF PASS both times; sign-off +65.2 / +6.0 ps
+release-1.0-eco,5e197d8,48,GDS,55.6,0,4.5,0,0,7391.2,52777,same run; ECO SIGNOFF PASS in make signoff and with --release; sign-off +65.3 / +4.0 ps at 10 ps; worst transition 195.8 ps
