@@ -409,7 +409,7 @@ def check(arguments):
         if not condition:
             faults.append(message)
 
-    required = [f"{top}.lef", f"{top}.v", f"{top}_pg.v", f"{top}.gds", "func.sdc", "shift.sdc"]
+    required = [f"{top}.lef", f"{top}.v", f"{top}_pg.v", f"{top}.gds", "func.sdc", "shift.sdc", "capture.sdc"]
     required += [f"{top}_{corner}.lib" for corner in arguments.corners]
     required += [f"{top}_{corner}.spef" for corner in arguments.corners]
     missing = [name for name in required if not (views / name).is_file() or (views / name).stat().st_size == 0]

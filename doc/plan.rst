@@ -139,7 +139,7 @@ Clocks and resets
    * - Clock
      - Source
      - ``func``
-     - ``shift``
+     - ``shift`` and ``capture``
    * - ``clk``
      - port
      - 1.25 ns
@@ -166,10 +166,39 @@ enable is ``scan_en``.
 Test
 ----
 
-Sign-off modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
-(``test_mode`` = 1, ``scan_en`` = 1). In test mode a clock mux behind a wrapper
-moves the APB registers onto ``clk``, so every chain shifts on one clock, and the
-reset synchronizers are bypassed. Flip-flops are swapped for scan flip-flops after
+The block is signed off in three modes, each with its own constraints file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - What it holds
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 1.25 ns and ``pclk`` at 10 ns, the port budgets of the lanes and
+       the APB, and the bounded crossings between the two clocks
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` at 10 ns, every scan flop loading its scan-in pin, tester budgets of
+       4.5 ns on every port
+   * - ``capture``
+     - 1
+     - 0
+     - ``clk`` at 10 ns and every register loading its functional data, with the
+       tester budgets of ``shift``. The paths between the two functional domains,
+       the reset pins through the synchronizer bypass and the APB registers are
+       timed on one clock
+
+In test mode a clock mux behind a wrapper moves the APB registers onto ``clk``, so
+every chain shifts and captures on one clock, and the reset synchronizers are
+bypassed. Capture is stuck-at capture at the scan clock's period. The specification
+names no at-speed capture, so the block has no capture mode at the functional
+period. Flip-flops are swapped for scan flip-flops after
 the floorplan and stitched by location after the first global placement into eight
 chains whose lengths differ by one flop at most. Each chain puts its falling-edge
 registers first. Only the reset synchronizers' flip-flops stay out of the chains.

@@ -1,6 +1,6 @@
 ECO_DIR := $(BUILD)/eco
 ECO_SDC_DIR := $(ECO_DIR)/constraints
-ECO_SDC := $(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc
+ECO_SDC := $(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc $(ECO_SDC_DIR)/capture.sdc
 ECO_DATABASE := $(ECO_DIR)/13_eco.odb
 ECO_ROUTED_DEF := $(ECO_DIR)/13_eco.def
 ECO_NETLIST := $(ECO_DIR)/13_eco.v
@@ -13,10 +13,10 @@ ECO_ENV = env FLOW_HOME=$(FLOW_HOME) NETLIST=$(ROUTED_NETLIST) LAYOUT_DIR=$(ECO_
 
 # FINAL-FIGURE CONSTRAINTS
 # Copies of the base constraints with the patch of the final figures applied.
-$(ECO_SDC) &: constraints/func.sdc constraints/shift.sdc eco/final_figures.patch
+$(ECO_SDC) &: constraints/func.sdc constraints/shift.sdc constraints/capture.sdc eco/final_figures.patch
 	@rm -rf $(ECO_SDC_DIR)
 	@mkdir -p $(ECO_SDC_DIR)
-	cp constraints/func.sdc constraints/shift.sdc $(ECO_SDC_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(ECO_SDC_DIR)/
 	patch -s -d $(ECO_SDC_DIR) -p1 --no-backup-if-mismatch < eco/final_figures.patch
 
 # ECO
@@ -59,6 +59,9 @@ $(ECO_MEASURE_DIR)/base/summary.txt: $(LAYOUT_DIR)/12_finish.odb
 $(ECO_MEASURE_DIR)/eco/summary.txt: $(ECO_DATABASE)
 
 eco-measure: $(ECO_MEASURE_DIR)/base/summary.txt $(ECO_MEASURE_DIR)/eco/summary.txt
+
+# CAPTURE TIMING AT THE FINAL FIGURES
+$(eval $(call capture_report,eco,$(ECO_DATABASE),$(ECO_SDC_DIR)/func.sdc,$(ECO_SDC_DIR)/capture.sdc,$(ECO_DIR)/capture))
 
 # EQUIVALENCE WITH THE BASE
 BASE_NETLIST := $(ROUTED_NETLIST)

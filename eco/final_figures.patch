@@ -48,3 +48,23 @@ stay exactly as the base was signed off with them.
  
  # DERATES
  set_timing_derate -early 0.95 -cell_delay
+--- a/capture.sdc
++++ b/capture.sdc
+@@ -8,7 +8,7 @@
+ # pclk is left out because the test clock mux puts the APB registers on clk.
+ create_clock -name clk -period 10000 [get_ports clk]
+ set_clock_uncertainty -setup 38 [get_clocks clk]
+-set_clock_uncertainty -hold 5 [get_clocks clk]
++set_clock_uncertainty -hold 10 [get_clocks clk]
+ 
+ # MODE
+ # Test mode puts every register on clk and bypasses the reset synchronizers.
+@@ -32,7 +32,7 @@
+ set_output_delay {*}$tester_edge -min 0 [all_outputs]
+ 
+ # DESIGN RULES
+-set_max_transition 300 [current_design]
++set_max_transition 220 [current_design]
+ 
+ # DERATES
+ set_timing_derate -early 0.95 -cell_delay

@@ -90,8 +90,25 @@ endef
 $(eval $(call clock_report,10_cts))
 $(eval $(call clock_report,12_finish))
 
-.PHONY: clock-report
+.PHONY: clock-report capture-report
 clock-report: $(LAYOUT_DIR)/reports/clock_12_finish.txt
+
+# CAPTURE TIMING
+# Every end of the capture mode at SS and FF, by class, from the flow's extraction.
+# $(call capture_report,NAME,DATABASE,FUNCTIONAL SDC,CAPTURE SDC,FOLDER)
+define capture_report
+$(5)/summary_%.txt: $(2) $(3) $(4) flow/capture_report.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(5)
+	$$(LAYOUT_ENV) DATABASE=$(2) FUNC_SDC=$(3) CAPTURE_SDC=$(4) CORNER=$$* REPORT_DIR=$(5) \
+		$$(PNR) flow/capture_report.tcl > $(5)/capture_$$*.log 2>&1 || { tail -n 20 $(5)/capture_$$*.log; exit 1; }
+	@grep -h "^capture:" $(5)/capture_$$*.log
+
+capture-report-$(1): $(5)/summary_slow.txt $(5)/summary_fast.txt
+endef
+
+$(eval $(call capture_report,base,$(LAYOUT_DIR)/12_finish.odb,constraints/func.sdc,constraints/capture.sdc,$(LAYOUT_DIR)/reports/capture))
+
+capture-report: capture-report-base
 
 # GDS
 # The routed DEF is merged with the kit's cell layouts by KLayout, which also draws

@@ -7,13 +7,13 @@
 # first (make route gds, or the ECO).
 #
 # The models cover the functional mode, in which the top times the block. Scan shift
-# is timed flat at the top from shift.sdc. The models are written from func.sdc less
-# its set_driving_cell line (func_model.sdc in the work folder), because the model
-# would otherwise count the clock port's driver into every arc. The macro has a
-# typical view only, so its arcs at SS and FF rest on the derate in the SDC and are
-# estimates. The kit has one set of extraction rules, so the block is extracted once.
-# The three SPEF files are copies of that extraction, named by corner so that a top
-# finds them, and every model is timed from it.
+# and capture are timed flat at the top from shift.sdc and capture.sdc. The models
+# are written from func.sdc less its set_driving_cell line (func_model.sdc in the
+# work folder), because the model would otherwise count the clock port's driver into
+# every arc. The macro has a typical view only, so its arcs at SS and FF rest on the
+# derate in the SDC and are estimates. The kit has one set of extraction rules, so
+# the block is extracted once. The three SPEF files are copies of that extraction,
+# named by corner so that a top finds them, and every model is timed from it.
 VIEWS_DIR := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
 VIEW_CORNER_ss := slow
@@ -26,10 +26,10 @@ VIEW_SCRIPTS := flow/views_abstract.tcl flow/views_timing.tcl $(LAYOUT_COMMON)
 
 define views
 $(VIEWS_DIR)/work/$(1)/inputs.sha: FORCE
-	@for input in $(2) $(3) $(4) $(5) $(6)/func.sdc $(6)/shift.sdc; do \
+	@for input in $(2) $(3) $(4) $(5) $(6)/func.sdc $(6)/shift.sdc $(6)/capture.sdc; do \
 		test -f $$$$input || { echo "views $(1): $$$$input is missing, so the routed database must be built first"; exit 1; }; \
 	done
-	$$(call stamp,$$@,$(2) $(3) $(4) $(5) $(6)/func.sdc $(6)/shift.sdc $(VIEW_SCRIPTS),$$(PNR_VERSION) $$(PNR))
+	$$(call stamp,$$@,$(2) $(3) $(4) $(5) $(6)/func.sdc $(6)/shift.sdc $(6)/capture.sdc $(VIEW_SCRIPTS),$$(PNR_VERSION) $$(PNR))
 
 # COPIES
 $(VIEWS_DIR)/$(1)/$(TOP).gds: $(VIEWS_DIR)/work/$(1)/inputs.sha
@@ -82,7 +82,7 @@ $(VIEWS_DIR)/$(1)/model_check.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)
 	@tail -n 1 $$@
 
 # AGREEMENT WITH THE RTL, THE DEF AND THE PIN ORDER
-$(1)_VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(1)/,$(TOP).gds $(TOP).v $(TOP)_pg.v $(TOP).lef func.sdc shift.sdc \
+$(1)_VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(1)/,$(TOP).gds $(TOP).v $(TOP)_pg.v $(TOP).lef func.sdc shift.sdc capture.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef))
 
 $(VIEWS_DIR)/work/$(1)/views_check.txt: $$($(1)_VIEW_FILES) $(VIEWS_DIR)/work/$(1)/inputs.sha checks/views_check.py \

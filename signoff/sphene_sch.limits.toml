@@ -42,6 +42,20 @@ period_ns = 10.0
 uncertainty_ns = [0.005, 0.038]
 optional = true                    # the APB registers shift on clk through the test clock mux
 
+# Scan capture: test_mode high, scan_en low, every register on the scan clock.
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.005, 0.038]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.005, 0.038]
+optional = true                    # the APB registers capture on clk through the test clock mux
+
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.005, 0.038]
@@ -81,10 +95,10 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# PORTS, SCAN SHIFT MODE
+# PORTS, SCAN SHIFT AND CAPTURE MODES
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "BUFx2_ASAP7_75t_R"

@@ -10,6 +10,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # MACROS
 # The kit ships a typical view only, and a model whose ports differ from the LEF.
 [[macro]]

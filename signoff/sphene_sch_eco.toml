@@ -12,6 +12,10 @@ sdc = ["build/eco/constraints/func.sdc"]
 name = "shift"
 sdc = ["build/eco/constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["build/eco/constraints/capture.sdc"]
+
 # MACROS
 # The kit ships a typical view only, and a model whose ports differ from the LEF.
 [[macro]]
