@@ -53,6 +53,11 @@ comma := ,
 # Four-state run of the RTL for the unknown-output check (checks/checks.mk).
 SIM_XPROP_CMD = poppy sim $(XPROP_FILES) --top xprop_tb --seed 1 --threads 1 --build-threads $(CHECK_THREADS)
 
+# Four-state run of the scan capture bench of a netlist (checks/checks.mk). The check
+# fills the fields in braces with its files, top module, seed and plusargs.
+SIM_CAPTURE_CMD = poppy sim {files} --top {top} --seed {seed} -nospecify --threads $(CHECK_THREADS) \
+	--build-threads $(CHECK_THREADS) {plusargs}
+
 # ECO EQUIVALENCE
 # The ECO netlist against the routed base netlist (tools/eq_eco.mk). Every register
 # keeps its name in both, so they are paired one to one and no input is held.
