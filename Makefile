@@ -93,8 +93,9 @@ ci:
 
 # SIGN-OFF
 # The sign-off command first, then the project's own checks of what it does not
-# measure: scan shift, unknown outputs, SLVT and hold-buffer shares, the clock tree's
-# port registers and insertion delay, and the floorplan targets. The ECO database
+# measure: scan shift and capture, unknown outputs, SLVT and hold-buffer shares, the
+# capture timing by class, the routed netlist's equivalence with the RTL, the clock
+# tree's port registers and insertion delay, and the floorplan targets. The ECO database
 # follows under its own configuration, with the checks of its own, and the hand-off
 # views of both databases come last.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
@@ -102,6 +103,9 @@ ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 signoff: all
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks SCAN_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) scan-capture CAPTURE_NETLIST=$(ROUTED_NETLIST) CAPTURE_NAME=base
+	$(MAKE) capture-report-base
+	$(MAKE) eq NETLIST=$(ROUTED_NETLIST) EQ_DIR=$(BUILD)/eq-routed
 	$(MAKE) clock-report floorplan-check
 	python3 checks/floorplan_check.py --def $(ROUTED_DEF)
 	$(MAKE) eco eco-gds eco-measure

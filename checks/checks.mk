@@ -10,7 +10,7 @@ SLVT_SHARE_LIMIT := 0.28
 HOLD_SHARE_LIMIT := 0.08
 ECO_TOUCH_LIMIT := 0.03
 
-.PHONY: scan-shift xprop vt-share hold-share eco-touch own-checks
+.PHONY: scan-shift scan-capture xprop vt-share hold-share eco-touch own-checks
 
 # SCAN SHIFT
 # Shifts a pattern through every chain of the stitched netlist in Verilator with the
@@ -28,6 +28,34 @@ $(CHECK_DIR)/scan_shift.txt: $(CHECK_DIR)/scan_shift.sha
 	@cat $@
 
 scan-shift: $(CHECK_DIR)/scan_shift.txt
+
+# SCAN CAPTURE
+# Loads seeded random states through the chains of a netlist, pulses one capture
+# clock, unloads, and compares every unloaded bit with a second copy of the netlist
+# whose flops were loaded directly. make scan-capture CAPTURE_NETLIST=FILE
+# CAPTURE_NAME=base|eco; both default to the routed base.
+CAPTURE_NETLIST ?= $(ROUTED_NETLIST)
+CAPTURE_NAME ?= base
+CAPTURE_SEED ?= 1
+CAPTURE_PATTERNS ?= 64
+CAPTURE_DIR := $(CHECK_DIR)/capture-$(CAPTURE_NAME)
+CAPTURE_FILES := checks/scan_capture.py checks/scan_shift.py checks/scan_capture_tb.sv $(MACRO_MODEL)
+
+# The netlist is hashed but is no prerequisite, so that the check never starts a
+# layout stage.
+$(CAPTURE_DIR)/inputs.sha: FORCE
+	@test -f $(CAPTURE_NETLIST) || { echo "scan capture: cannot run: $(CAPTURE_NETLIST) not found"; exit 2; }
+	$(call stamp,$@,$(CAPTURE_NETLIST) $(CAPTURE_FILES),$(CAPTURE_NETLIST) $(CAPTURE_SEED) $(CAPTURE_PATTERNS) $(SIM_CAPTURE_CMD))
+
+$(CAPTURE_DIR)/summary.txt: $(CAPTURE_DIR)/inputs.sha
+	@rm -f $@
+	env FLOW_HOME=$(FLOW_HOME) python3 checks/scan_capture.py --netlist $(CAPTURE_NETLIST) --build $(CAPTURE_DIR)/work \
+		--macro-model $(MACRO_MODEL) --seed $(CAPTURE_SEED) --patterns $(CAPTURE_PATTERNS) \
+		--simulator '$(SIM_CAPTURE_CMD)' > $(CAPTURE_DIR)/report.txt || { status=$$?; cat $(CAPTURE_DIR)/report.txt; exit $$status; }
+	@grep "^scan capture:" $(CAPTURE_DIR)/report.txt > $@
+	@cat $(CAPTURE_DIR)/report.txt
+
+scan-capture: $(CAPTURE_DIR)/summary.txt
 
 # UNKNOWN CONTROL OUTPUTS
 # A four-state run of the RTL from reset. The bench reports a pass only after its

@@ -69,14 +69,17 @@ EQ_ECO_DIR := $(BUILD)/eq-eco
 include tools/eq_eco.mk
 
 # OWN CHECKS OF THE ECO DATABASE
-# The share of touched instances, equivalence with the base, scan shift through the
-# ECO netlist, the SLVT and hold-buffer shares and the floorplan targets.
+# The share of touched instances, equivalence with the base, scan shift and capture
+# through the ECO netlist, the capture timing by class, the SLVT and hold-buffer
+# shares and the floorplan targets.
 ECO_HOLD_PATTERN := hold[0-9]+|eco_hold[0-9]+
 
 eco-checks: $(ECO_ROUTED_DEF) $(ECO_NETLIST)
 	$(MAKE) eco-touch ECO_DEF=$(ECO_ROUTED_DEF)
 	$(MAKE) eq-eco
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_NETLIST)
+	$(MAKE) scan-capture CAPTURE_NETLIST=$(ECO_NETLIST) CAPTURE_NAME=eco
+	$(MAKE) capture-report-eco
 	$(MAKE) vt-share VT_DESIGN=$(ECO_ROUTED_DEF)
 	$(MAKE) hold-share HOLD_DESIGN=$(ECO_ROUTED_DEF) HOLD_PATTERN='$(ECO_HOLD_PATTERN)'
 	python3 checks/floorplan_check.py --def $(ECO_ROUTED_DEF)
