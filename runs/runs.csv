@@ -14,3 +14,5 @@ eco-1,56f8aa6*,48,ECO edits (stopped),55.6,0,5.1,,,,53343,stock slew and hold re
 eco-2,56f8aa6,48,GDS,55.6,0,4.5,0,0,7391.2,52777,own upsizing of 48 drivers and 7 delay cells; 55 instances touched; sign-off +65.3 / +4.0 at 10 ps; worst transition 195.8 ps
 release-1.0-base,5e197d8,48,GDS,55.6,0,6.2,0,0,7389.9,52770,clean-checkout make signoff and signoff --release; SIGNOFF PASS both times; sign-off +65.2 / +6.0 ps
 release-1.0-eco,5e197d8,48,GDS,55.6,0,4.5,0,0,7391.2,52777,same run; ECO SIGNOFF PASS in make signoff and with --release; sign-off +65.3 / +4.0 ps at 10 ps; worst transition 195.8 ps
+capture-base,5e197d8,48,GDS capture mode,302.9,0,6.2,0,0,7389.9,52770,capture mode timed on the release 1.0 base; flow extraction figures; sign-off capture +289.8 / +6.0 ps; nothing misses
+capture-eco,5e197d8,48,GDS capture mode,302.8,0,4.5,0,0,7391.2,52777,capture mode timed on the release 1.0 ECO at 10 ps; flow extraction figures; sign-off capture +290.1 / +4.0 ps; nothing misses

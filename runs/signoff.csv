@@ -6,14 +6,14 @@ sphene_sch,cell_area_um2,7389.95
 sphene_sch,core_area_um2,16411.4
 sphene_sch,die_area_um2,16977.3
 sphene_sch,excepted_endpoints,260
-sphene_sch,exceptions,13
+sphene_sch,exceptions,15
 sphene_sch,hold_slack_ns,0.005961
 sphene_sch,max_delays_ns,1.25
 sphene_sch,period_ns,1.25
 sphene_sch,power_mw,78.5257
 sphene_sch,setup_slack_ns,0.065235
 sphene_sch,synth_cells,40886
-sphene_sch,timed_endpoints,33215
+sphene_sch,timed_endpoints,49821
 sphene_sch,wire_length_um,561362
 sphene_sch_eco,bench_issues_per_cycle,2
 sphene_sch_eco,bench_steady_end_ns,2891.9
@@ -23,12 +23,12 @@ sphene_sch_eco,cells_touched,85
 sphene_sch_eco,core_area_um2,16411.4
 sphene_sch_eco,die_area_um2,16977.3
 sphene_sch_eco,excepted_endpoints,260
-sphene_sch_eco,exceptions,13
+sphene_sch_eco,exceptions,15
 sphene_sch_eco,hold_slack_ns,0.003955
 sphene_sch_eco,max_delays_ns,1.25
 sphene_sch_eco,period_ns,1.25
 sphene_sch_eco,power_mw,78.5271
 sphene_sch_eco,setup_slack_ns,0.065252
 sphene_sch_eco,synth_cells,52770
-sphene_sch_eco,timed_endpoints,33215
+sphene_sch_eco,timed_endpoints,49821
 sphene_sch_eco,wire_length_um,561403
