@@ -41,17 +41,17 @@ Views
 ``build/views/eco``, and ``make views-base`` or ``make views-eco`` writes one set.
 It never starts a layout run, so the database must be built first.
 
-===============  ==========================================  ===========================
-View             Files                                       Content
-===============  ==========================================  ===========================
-GDS              ``sphene_sch.gds``                          merged layout
-abstract         ``sphene_sch.lef``                          our own, with M9 supply pins
-Liberty          ``sphene_sch_ss.lib``, ``_tt``, ``_ff``      functional mode models
-SPEF             ``sphene_sch_ss.spef``, ``_tt``, ``_ff``     one extraction, three names
-netlist          ``sphene_sch.v``, ``sphene_sch_pg.v``        without and with supplies
-SDC              ``func.sdc``, ``shift.sdc``                 as signed off
-model check      ``model_check.txt``                         models against the block
-===============  ==========================================  ===========================
+===============  ==============================================  ===========================
+View             Files                                           Content
+===============  ==============================================  ===========================
+GDS              ``sphene_sch.gds``                              merged layout
+abstract         ``sphene_sch.lef``                              our own, with M9 supply pins
+Liberty          ``sphene_sch_ss.lib``, ``_tt``, ``_ff``         functional mode models
+SPEF             ``sphene_sch_ss.spef``, ``_tt``, ``_ff``        one extraction, three names
+netlist          ``sphene_sch.v``, ``sphene_sch_pg.v``           without and with supplies
+SDC              ``func.sdc``, ``shift.sdc``, ``capture.sdc``    as signed off
+model check      ``model_check.txt``                             models against the block
+===============  ==============================================  ===========================
 
 The kit has no layout of ``fakeregfile_32x46``, so the twelve macros stay empty
 cells in the GDS for the top to fill. The abstract holds the 707 signal pins,
@@ -121,9 +121,9 @@ routes its signals on M1 to M7 and its power mesh on M8 and M9.
 Clocks
 ------
 
-``clk`` runs at 800 MHz in the functional mode and at 100 MHz in scan shift.
-``pclk`` runs the APB registers at 100 MHz, asynchronous to ``clk``, and is not used
-in scan shift. Every crossing between the two passes a synchronizer or the counter
+``clk`` runs at 800 MHz in the functional mode and at 100 MHz in scan shift and
+capture. ``pclk`` runs the APB registers at 100 MHz, asynchronous to ``clk``, and is
+not used in test mode. Every crossing between the two passes a synchronizer or the counter
 snapshot handshake inside the block, so the top needs no phase relation between
 them.
 
@@ -236,6 +236,30 @@ BUFx2 driver and a 5 fF load.
   written, so a test-pattern generator at the top traces the chains from the
   netlist.
 - ``scan_en`` feeds a buffer tree to every scan flop and to the test enable of the
-  clock gates. It is constant in both signed-off modes, so only its transitions are
-  checked, not its delay. Capture with ``test_mode`` high and ``scan_en`` low is not
-  a signed-off mode.
+  clock gates. It is constant in every signed-off mode, so only its transitions are
+  checked, not its delay. The tester must let it settle between the last shift edge
+  and the capture edge, and again before the first unload edge.
+
+Scan capture is signed off in its own mode, ``capture``, from ``capture.sdc`` in the
+views folder. The pins are held as follows.
+
+==============  ===========  ==========================================================
+Pin             Value        Note
+==============  ===========  ==========================================================
+``test_mode``   1            for the whole test, changed only with the clocks stopped
+``scan_en``     0            for the capture pulse, 1 for load and unload
+``clk``         10 ns        one capture pulse, rising edge then falling edge
+``pclk``        any          not used, the APB registers capture on ``clk``
+``rst_n``       any          drives the core domain directly through the bypass
+``presetn``     any          drives the APB domain directly through the bypass
+other inputs    tester       4.5 ns of input delay from the mean ``clk`` arrival
+outputs         tester       strobed 4.5 ns after the mean ``clk`` arrival
+==============  ===========  ==========================================================
+
+Capture is timed at the scan clock's period only (stuck-at patterns). The falling-edge
+registers that feed the macros capture at the falling edge of the same pulse. The
+macros are not in the chains, and their read data registers hold the value of the
+last read before capture, so a pattern generator must model them or mask what they
+feed. ``make scan-capture`` loads, captures and unloads random patterns on the
+routed netlists and compares them with a simulation that sets the flops directly
+(doc/verification.rst).

@@ -148,6 +148,68 @@ hold was already repaired at SS and FF in both modes, whose data paths capture
 shares. The flow's extraction reads 0.2 to 0.5 ps more hold slack on them than
 sign-off's.
 
+Capture pattern test
+--------------------
+
+``make scan-capture`` ran on both routed netlists of the same databases (seed 1, 64
+patterns, about 80 seconds each):
+
+.. code-block:: text
+
+   scan capture: build/layout/12_finish.v, seed 1, 64 patterns, 970 shift cycles a load, 8 chains
+   rst_n low at capture in patterns 5, 15, 21, 37, 47, 53; presetn low in 10, 15, 26, 42, 47, 58
+   capture changed 67102 of 496192 flop states in the reference
+   scan capture: 7753 of 7753 scan flops observed, 64 patterns, 496192 bits compared
+   scan capture: PASS
+
+The ECO netlist gave the same lines. Every chain had 0 wrong and 0 unknown bits.
+On bad inputs:
+
+.. code-block:: text
+
+   cross chains: u_issue.grant_entry[9]$_DFF_P_ (chain 2, flop 300) SI _00017_ -> _05640_
+   cross chains: u_dep_matrix.g_row[35].g_column[44].g_bit.producer$_DFF_P_ (chain 5, flop 600) SI _05640_ -> _00017_
+       2    669  ...  FAIL, trace: ends on scan_out[5]; 19968 of 42816 bits wrong or unknown
+   scan capture: FAIL
+
+   test option: expected bit of pattern 17, u_dep_matrix.g_row[39].g_column[21].g_bit.producer$_DFF_P_ inverted
+   FAIL: pattern 17, ... (chain 4, flop 366), shift cycle 602: unloaded 1, expected 0
+   scan capture: FAIL
+
+Equivalence of the routed netlist with the RTL
+----------------------------------------------
+
+Sign-off's ``rtl`` check leaves 6 of 24,883 compare points
+(``u_apb.u_counters.snapshot_value``) to random cycles. The project's equivalence
+job, run on copies of the placed netlist (``9_stitch.v``) and of the routed base
+netlist (``12_finish.v``) against the RTL, ended both times with:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
+   with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+
+The routed run took under three minutes at four threads, so ``make signoff`` now
+runs it as ``make eq NETLIST=build/layout/12_finish.v EQ_DIR=build/eq-routed``.
+
+Planted faults
+--------------
+
+``signoff run --only faults`` on both configurations, on the same build:
+
+.. code-block:: text
+
+   sphene_sch_eco  PASS  faults  3 of 3 items passed, 268 s
+
+The base's first run failed one item of its own making. Its floorplan fault did not
+list ``build/layout/1_floorplan.def`` under ``needs``, so the check's copy lacked that
+file and the floorplan check failed without the fault (``FAIL: build/layout/1_floorplan.def
+is missing``). With the file listed, the base run reads:
+
+.. code-block:: text
+
+   sphene_sch  PASS  faults  3 of 3 items passed, 581 s
+
 Outcome
 -------
 

@@ -73,6 +73,30 @@ synth = "build/synth/sphene_sch.v"
 def = "build/layout/12_finish.def"
 gds = "build/layout/sphene_sch.gds"
 
+# PLANTED FAULTS
+# Each is planted in a copy of the built layout and caught by one of the own checks.
+# Make is told (-o) not to rebuild the damaged file from its sources.
+[[fault]]
+name = "crossed_scan_chains"
+build = "python3 tests/faults/cross_chains.py build/layout/12_finish.v"
+command = "make -o build/layout/12_finish.v scan-shift SCAN_NETLIST=build/layout/12_finish.v"
+says = "scan shift: FAIL"
+needs = ["build/layout/12_finish.v"]
+
+[[fault]]
+name = "dropped_channel_blockage"
+build = "python3 tests/faults/drop_blockage.py build/layout/9_stitch.def"
+command = "make -o build/layout/9_stitch.def floorplan-check"
+says = "has no blockage in its middle"
+needs = ["build/layout/9_stitch.def", "build/layout/1_floorplan.def"]
+
+[[fault]]
+name = "crossed_scan_chains_in_capture"
+build = "python3 tests/faults/cross_chains.py build/layout/12_finish.v"
+command = "make scan-capture CAPTURE_NETLIST=build/layout/12_finish.v CAPTURE_NAME=base"
+says = "scan capture: FAIL"
+needs = ["build/layout/12_finish.v"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -98,6 +98,30 @@ figure = "cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 1583
 
+# PLANTED FAULTS
+# Each is planted in a copy of the built layouts and caught by one of the own checks.
+# Make is told (-o) not to rebuild the damaged file from its sources.
+[[fault]]
+name = "moved_untouched_cell"
+build = "python3 tests/faults/move_cell.py build/layout/12_finish.def build/eco/13_eco.def"
+command = "make -o build/layout/12_finish.def -o build/eco/13_eco.def eco-touch"
+says = "untouched cells moved: 1,"
+needs = ["build/layout/12_finish.def", "build/eco/13_eco.def"]
+
+[[fault]]
+name = "crossed_scan_chains"
+build = "python3 tests/faults/cross_chains.py build/eco/13_eco.v"
+command = "make -o build/eco/13_eco.v scan-shift SCAN_NETLIST=build/eco/13_eco.v"
+says = "scan shift: FAIL"
+needs = ["build/eco/13_eco.v"]
+
+[[fault]]
+name = "crossed_scan_chains_in_capture"
+build = "python3 tests/faults/cross_chains.py build/eco/13_eco.v"
+command = "make scan-capture CAPTURE_NETLIST=build/eco/13_eco.v CAPTURE_NAME=eco"
+says = "scan capture: FAIL"
+needs = ["build/eco/13_eco.v"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
