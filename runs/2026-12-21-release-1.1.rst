@@ -97,6 +97,9 @@ Database       Command                          Started    Minutes  Verdict
 base           ``signoff run`` on               21:18 UTC  48       SIGNOFF PASS, 30 passed
                ``signoff/sphene_sch.toml``
                ``--release``
+ECO            ``signoff run`` on               22:08 UTC  47       SIGNOFF PASS, 31 passed
+               ``signoff/sphene_sch_eco.toml``
+               ``--release``
 =============  ===============================  =========  =======  =======================
 
 The tail of the base run::
@@ -106,10 +109,22 @@ The tail of the base run::
   figures: ... setup_slack_ns=0.065235 hold_slack_ns=0.005961 timed_endpoints=49821 exceptions=15 ...
   SIGNOFF PASS sphene_sch: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The base report carries ``release: true`` and an empty list of checks not run, and
-its figures equal those of ``make signoff``. The base release check started while
-``make signoff`` was still writing the views, after both sign-offs of the run had
-ended. The ECO release check follows in the next commit.
+The tail of the ECO run::
+
+  PASS  faults       3 of 3 items passed, 306 s
+  PASS  record       19 of 19 items passed, 0 s
+  figures: ... setup_slack_ns=0.065252 hold_slack_ns=0.003955 timed_endpoints=49821 ... cells_touched=85
+  SIGNOFF PASS sphene_sch_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Both reports carry ``release: true`` and an empty list of checks not run, and their
+figures equal those of ``make signoff``. Not applicable in both: antenna (the kit
+has no antenna rules), rebuilt (no committed view is compared) and levels (no
+hardened block below this one). The base configuration freezes nothing, so frozen
+is not applicable there too. The faults check, not applicable in release 1.0,
+passes in both. The base release check started while ``make signoff`` was still
+writing the views, after both sign-offs of the run had ended. The continuous
+integration script passed on commit 62034a6 (10 minutes) and on the README commit
+after it (15 minutes, beside the ECO release check).
 
 Not run or not checked
 ----------------------

@@ -16,3 +16,5 @@ release-1.0-base,5e197d8,48,GDS,55.6,0,6.2,0,0,7389.9,52770,clean-checkout make 
 release-1.0-eco,5e197d8,48,GDS,55.6,0,4.5,0,0,7391.2,52777,same run; ECO SIGNOFF PASS in make signoff and with --release; sign-off +65.3 / +4.0 ps at 10 ps; worst transition 195.8 ps
 capture-base,5e197d8,48,GDS capture mode,302.9,0,6.2,0,0,7389.9,52770,capture mode timed on the release 1.0 base; flow extraction figures; sign-off capture +289.8 / +6.0 ps; nothing misses
 capture-eco,5e197d8,48,GDS capture mode,302.8,0,4.5,0,0,7391.2,52777,capture mode timed on the release 1.0 ECO at 10 ps; flow extraction figures; sign-off capture +290.1 / +4.0 ps; nothing misses
+release-1.1-base,62034a6,48,GDS,55.6,0,6.2,0,0,7389.9,52770,clean-checkout make signoff (125 min) and signoff --release in three modes; SIGNOFF PASS both times; faults 3/3; capture +289.8 / +6.0 ps
+release-1.1-eco,62034a6,48,GDS,55.6,0,4.5,0,0,7391.2,52777,same run; ECO SIGNOFF PASS in make signoff and with --release; faults 3/3; capture +290.1 / +4.0 ps at 10 ps
