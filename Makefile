@@ -45,8 +45,10 @@ synth: $(SYNTH_NETLIST)
 # EQUIVALENCE
 # make eq NETLIST=FILE proves FILE equal to the RTL. The scan outputs are taken off
 # both designs and scan_en is held low, so the functional mode is compared.
+# EQ_RTL_FILES=... takes other RTL as the reference, such as a patched copy.
 NETLIST ?= $(SYNTH_NETLIST)
-EQ_INPUTS := $(RTL_FILES) $(NETLIST) $(EQ_FILES)
+EQ_RTL_FILES ?= $(RTL_FILES)
+EQ_INPUTS := $(EQ_RTL_FILES) $(NETLIST) $(EQ_FILES)
 
 $(EQ_DIR)/inputs.sha: FORCE
 	$(call stamp,$@,$(EQ_INPUTS),$(EQ_VERSION) $(EQ_REF_CMD) $(EQ_JOB_CMD))
@@ -78,6 +80,7 @@ include checks/checks.mk
 # ECO
 # The ECO to the final figures runs on a copy of the routed base (eco/eco.mk).
 include eco/eco.mk
+include eco/eco2.mk
 
 # CONTINUOUS INTEGRATION
 ci:

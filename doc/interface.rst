@@ -143,7 +143,8 @@ classes, fewer than ``PENDING_MEM`` or ``PENDING_SFU`` entries of that class are
 waiting for a tag.
 
 - Pick 0 is the oldest eligible entry.
-- Pick 1 is the oldest eligible entry whose class differs from pick 0's and whose
+- Pick 1 is empty while ``SINGLE_ISSUE`` is set. Otherwise it is the oldest
+  eligible entry whose class differs from pick 0's and whose
   source reads, added to those of pick 0, come to at most two in each of the four
   banks. Pick 0 alone is never held back by the bank rule.
 - Age is order of transfer. In a pair, lane 0 is older than lane 1.
@@ -238,8 +239,8 @@ bypassed and the reset ports drive the domains directly.
   asserted completes normally with the value from before the reset.
 - APB reset alone (``presetn`` low): ``apb_pready``, ``apb_prdata`` and
   ``apb_pslverr`` fall at once. ``CLASS_EN``
-  returns to ``0xF`` and the core sees the new value within three ``clk`` cycles.
-  Traffic continues.
+  returns to ``0xF`` (``SINGLE_ISSUE`` to 0) and the core sees the new value
+  within three ``clk`` cycles. Traffic continues.
 - The operand collectors and the memory and SFU pipelines are reset with
   ``rst_n``. ``rst_n`` is released only when no tag or credit return from before
   the reset can still arrive, since the window reuses every entry after reset.
@@ -261,10 +262,10 @@ access whose setup phase falls while the APB reset is being released starts at
 the first edge that sees ``apb_psel`` with no access in progress, and completes
 with wait states.
 
-=======  ===================  ======  =====  ==============================================
+=======  ===================  ======  =====  ===========================================================================================
 Offset   Name                 Access  Reset  Content
-=======  ===================  ======  =====  ==============================================
-0x000    ``CLASS_EN``         RW      0xF    bit c enables class c. Bits 31:4 read 0
+=======  ===================  ======  =====  ===========================================================================================
+0x000    ``CLASS_EN``         RW      0xF    bit c enables class c (bits 3:0). Bit 4 is ``SINGLE_ISSUE``. Bits 31:5 read 0
 0x100    ``ISSUE_FMA``        RO      0      FMA instructions issued
 0x104    ``ISSUE_INT``        RO      0      integer instructions issued
 0x108    ``ISSUE_SFU``        RO      0      SFU instructions issued
@@ -274,7 +275,7 @@ Offset   Name                 Access  Reset  Content
 0x118    ``IGNORED_TAGS``     RO      0      ignored writeback tags
 0x11C    ``CREDIT_OVERFLOW``  RO      0      dropped credit returns
 0x120    ``OCCUPANCY``        RO      0      taken entries at the snapshot
-=======  ===================  ======  =====  ==============================================
+=======  ===================  ======  =====  ===========================================================================================
 
 ``apb_prdata`` is zero except while ``apb_pready`` completes a read, and
 ``apb_pslverr`` is low except while ``apb_pready`` completes a failed access.
@@ -285,6 +286,37 @@ counter or any access to an unmapped address ends with ``apb_pslverr`` and chang
 nothing. Such a read returns 0. A write to ``CLASS_EN`` takes effect in the core
 within three ``clk`` cycles of its completing edge. Disabling a class holds its
 entries, which are picked again once it is enabled.
+
+Single-issue mode
+-----------------
+
+``CLASS_EN`` bit 4, ``SINGLE_ISSUE``, limits the scheduler to one issue a cycle.
+It resets to 0 with the APB reset, reads back as written, and is exactly one
+register bit, so the value 0x1F reads back as 0x1F and bits 31:5 still read 0.
+The bit exists in the single-issue database only (``sphene_sch_eco2``, release 1.2).
+The base and the final-figure ECO database have no such register bit, ignore
+``apb_pwdata[4]`` and read bit 4 as 0.
+
+While the core sees the bit at 1:
+
+- pick 1 is empty in every cycle, so ``iss1_valid`` is never high and
+  ``DUAL_CYCLES`` does not count,
+- pick 0 is still the oldest eligible entry under the class, credit and pending
+  rules,
+- transfers, column clears, credits and tags are unchanged, so the window fills and
+  ``dec*_ready`` falls as under any other issue stall.
+
+A write that changes the bit takes effect at one ``clk`` edge within three ``clk``
+cycles after the access completes. Every cycle is wholly single or dual, and a pick
+already made is not disturbed. Bit 4 and bits 3:0 of one write may take effect one
+cycle apart, in either order. The latency rule of the Issue section counts the
+one-pick limit as contention.
+
+Core reset alone keeps the bit, as it keeps the class enables. APB reset alone
+returns it to 0, and the core sees dual issue within three ``clk`` cycles. While
+the APB domain is in reset the synchronizer's input for bit 4 is forced to 0
+(dual issue), where the class enables are forced to 1, so the core runs at full
+rate until software writes the bit again.
 
 Test mode
 ---------

@@ -15,12 +15,14 @@ OPENROAD ?= openroad
 # STAGES
 # $(call layout_stage,NAME,SCRIPT,INPUTS) runs one stage of the router on the
 # database of the stage before. A stage reruns when its script, the settings or
-# the content of its inputs change, and the stages after it follow.
+# the content of its inputs change, and the stages after it follow. The database
+# depends on its stamp alone, so that a build folder restored with new dates
+# reruns nothing.
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha: FORCE $(3)
 	$$(call stamp,$$@,flow/$(2).tcl $(LAYOUT_COMMON) $(3),$$(PNR_VERSION) $$(PNR))
 
-$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha $(3)
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
 	@rm -f $$@
 	$$(LAYOUT_ENV) $$(PNR) flow/$(2).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -n 40 $(LAYOUT_DIR)/$(1).log; exit 1; }
 	@grep -h "^floorplan:\|^pins:\|^macros:\|^matrix region:\|^taps:\|^scan:\|^place:\|^cts:\|^route:\|^finish:" $(LAYOUT_DIR)/$(1).log || true
