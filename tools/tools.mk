@@ -39,7 +39,7 @@ EQ_FILES := tools/eqcheck/sphene_sch.yaml.in tools/eqcheck/strip_ports.py
 # because the checker refuses links and inputs in its working folder.
 EQ_REF_CMD = gatesyn ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
 	$(if $(WINDOW_DEPTH),-G WINDOW_DEPTH=$(WINDOW_DEPTH)) --remove-port scan_out \
-	--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(EQ_RTL_FILES)
 EQ_NETLIST_CMD = python3 tools/eqcheck/strip_ports.py $(TOP) scan_out
 EQ_JOB_CMD = sed -e 's|@LIBERTY_FILES@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))|' \
 	-e 's|@THREADS@|$(EQ_THREADS)|' tools/eqcheck/sphene_sch.yaml.in
@@ -65,3 +65,10 @@ EQ_ECO_FILES := tools/eq_eco.mk tools/eqcheck/eco.yaml.in tools/eqcheck/lib_cove
 EQ_ECO_COVER_CMD = python3 tools/eqcheck/lib_cover.py $(foreach lib,$(SYNTH_LIBS),--lib $(lib))
 EQ_ECO_JOB_CMD = sed -e 's|@LIBERTY_FILES@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))|' \
 	-e 's|@THREADS@|$(EQ_THREADS)|' tools/eqcheck/eco.yaml.in
+
+# EQUIVALENCE WITH THE SINGLE-ISSUE BIT CLEAR
+# The single-issue netlist with the bit held at 0 against the released ECO netlist
+# (tools/eq_held.mk), with scan_en and test_mode at 0.
+EQ_HELD_FILES := tools/eq_held.mk tools/eqcheck/held.yaml.in tools/eqcheck/lib_cover.py
+EQ_HELD_JOB_CMD = sed -e 's|@LIBERTY_FILES@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))|' \
+	-e 's|@THREADS@|$(EQ_THREADS)|' tools/eqcheck/held.yaml.in
