@@ -93,15 +93,19 @@ ci:
 	$(MAKE) floorplan-check
 	$(MAKE) xprop
 	$(MAKE) vt-share VT_DESIGN=$(PLACED_DEF)
+	$(MAKE) eco2-src
+	python3 -m pytest -q $(ECO2_SRC)/tree/tests/test_model.py
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-eco2
 
 # SIGN-OFF
 # The sign-off command first, then the project's own checks of what it does not
 # measure: scan shift and capture, unknown outputs, SLVT and hold-buffer shares, the
 # capture timing by class, the routed netlist's equivalence with the RTL, the clock
 # tree's port registers and insertion delay, and the floorplan targets. The ECO database
-# follows under its own configuration, with the checks of its own, and the hand-off
-# views of both databases come last.
+# and the single-issue database follow under their own configurations, with the checks
+# of their own, and the hand-off views of the three databases come last.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO2_SIGNOFF_CONFIG := signoff/$(TOP)_eco2.toml
 
 signoff: all
 	signoff run $(SIGNOFF_CONFIG)
@@ -114,4 +118,7 @@ signoff: all
 	$(MAKE) eco eco-gds eco-measure
 	signoff run $(ECO_SIGNOFF_CONFIG)
 	$(MAKE) eco-checks
-	$(MAKE) views
+	$(MAKE) eco2-synth eco2 eco2-gds
+	signoff run $(ECO2_SIGNOFF_CONFIG)
+	$(MAKE) eco2-checks
+	$(MAKE) views views-eco2

@@ -4,7 +4,8 @@ Design review
 The architecture plan was reviewed before design work by reviewers who had no part
 in it and worked only from the requirements and the plan. They worked concrete
 cases through it and reported faults that they could show. A second review of the
-plan later added two cases (S1 and S2). Every finding is fixed in the plan or the
+plan later added two cases (S1 and S2), and a review of the single-issue change added
+R11 to R13. Every finding is fixed in the plan or the
 specification, and each row names the directed case (``tests/cases/NAME``), bench
 run (``test=NAME``) or layout run that covers it.
 
@@ -102,3 +103,33 @@ run (``test=NAME``) or layout run that covers it.
        and SFU pipelines, and is released only when no earlier tag or credit can
        still arrive.
      - ``test=resets`` (the bench's collector drops every return on core reset)
+   * - R11
+     - medium
+     - The proof that nothing else changed held the new register bit at 0 and
+       compared the single-issue netlist with the release 1.1 ECO netlist. The two
+       synchronizer stages have no partner there and their scan inputs can take scan
+       data, so the stage output that enters pick 1 was free. At 1 it withholds a
+       pick 1 grant that release 1.1 makes, and the proof failed.
+     - The synchronizer's output is held at 0 too, with ``scan_en`` and
+       ``test_mode`` at 0. The proof shows the function with the bit clear, and the
+       restitched chains rest on the scan shift and capture tests.
+     - ``make eq-held`` (EQUIVALENT), ``make scan-shift`` and ``make scan-capture``
+       on ``build/eco2/14_eco2.v``
+   * - R12
+     - low
+     - Stitching the three new flops next to their siblings put both synchronizer
+       stages, and maybe the register bit, into one chain, which then held 971 or
+       972 flops against chains of 969 and broke the balance target.
+     - Each new flop goes into a different chain of 969, in front of the nearest
+       rising-edge flop, so the chains hold 969 or 970.
+     - ``make eco2-floorplan-check`` (chain balance) in ``make signoff``, the
+       planted fault ``flop_beside_its_sibling`` of ``sphene_sch_eco2``, scan shift
+       through every chain
+   * - R13
+     - low
+     - The plan's fixed names listed only ``func`` and ``shift``, while the change
+       plans three modes, so a reader could not tell what the third mode was or
+       whether it was ever closed.
+     - The plan names ``capture`` (from release 1.1, closed on both earlier
+       databases) and the three configurations.
+     - sign-off of ``sphene_sch_eco2`` in all three modes

@@ -11,20 +11,25 @@ what it gets.
 Databases
 ---------
 
-We hand over two routed databases with the same outline, pins, clock tree and
-function, so either can stand in for the other at the top. The ECO database meets
-the final figures of the specification (hold uncertainty 10 ps, maximum transition
-220 ps) and is the one to integrate. The base database was signed off at the base
-figures (5 ps, 300 ps) and stays the fallback tape-out point.
+We hand over three routed databases with the same outline, pins and clock tree. The
+single-issue database of release 1.2 is the final-figure ECO database with ``CLASS_EN``
+bit 4 (``SINGLE_ISSUE``, *Sphene-SCH interface*, section Single-issue mode) added by a
+functional ECO, and is the one to integrate. It meets the final figures of the
+specification (hold uncertainty 10 ps, maximum transition 220 ps). The ECO database of
+release 1.1 meets the same figures without the bit, and reads bit 4 as 0. The base
+database was signed off at the base figures (5 ps, 300 ps) and stays the fallback
+tape-out point. With bit 4 left at 0, all three behave alike at the ports.
 
-========  ======================  ===============================  ===============================
-Database  Built by                Constraints                      Database and GDS
-========  ======================  ===============================  ===============================
-base      ``make route gds``      ``constraints/*.sdc``            ``build/layout/12_finish.odb``,
-                                                                   ``build/layout/sphene_sch.gds``
-ECO       ``make eco eco-gds``    ``build/eco/constraints/*.sdc``  ``build/eco/13_eco.odb``,
-                                                                   ``build/eco/sphene_sch.gds``
-========  ======================  ===============================  ===============================
+============  ======================  ===============================  ===============================
+Database      Built by                Constraints                      Database and GDS
+============  ======================  ===============================  ===============================
+base          ``make route gds``      ``constraints/*.sdc``            ``build/layout/12_finish.odb``,
+                                                                       ``build/layout/sphene_sch.gds``
+ECO           ``make eco eco-gds``    ``build/eco/constraints/*.sdc``  ``build/eco/13_eco.odb``,
+                                                                       ``build/eco/sphene_sch.gds``
+single-issue  ``make eco2 eco2-gds``  ``build/eco/constraints/*.sdc``  ``build/eco2/14_eco2.odb``,
+                                                                       ``build/eco2/sphene_sch.gds``
+============  ======================  ===============================  ===============================
 
 The DEF and netlist lie beside each database. The ECO constraints are the base ones
 with ``eco/final_figures.patch`` applied by make. The ECO itself is the script
@@ -34,12 +39,22 @@ nearest the final hold margin. Every other cell keeps its size and place, and th
 ECO netlist is compared with the routed base netlist by the equivalence checker
 (``make eq-eco``). Its sign-off configuration is ``signoff/sphene_sch_eco.toml``.
 
+The single-issue ECO is the script ``eco/eco2.tcl``, which ``make eco2`` runs on a
+copy of the ECO database with the ECO's constraints, which bit 4 does not change. It
+adds ten cells on former filler sites and moves none. Its netlist is proved equal to
+the patched RTL (``make eco2-eq``), and a copy with bit 4 held at 0 equal to the ECO
+netlist of release 1.1 (``make eq-held``). Its sign-off configuration is
+``signoff/sphene_sch_eco2.toml``. The scan chains change, so test patterns must be
+generated again from ``build/eco2/14_eco2_chains.tsv`` (chain, position, flop and
+edge of every scan flop in shift order).
+
 Views
 -----
 
-``make views`` writes the views of both databases into ``build/views/base`` and
-``build/views/eco``, and ``make views-base`` or ``make views-eco`` writes one set.
-It never starts a layout run, so the database must be built first.
+``make views views-eco2`` writes the views of the three databases into
+``build/views/base``, ``build/views/eco`` and ``build/views/eco2``, and ``make
+views-base``, ``views-eco`` or ``views-eco2`` writes one set. It never starts a
+layout run, so the database must be built first.
 
 ===============  ==============================================  ===========================
 View             Files                                           Content
@@ -59,7 +74,7 @@ cells in the GDS for the top to fill. The abstract holds the 707 signal pins,
 around each pin. M9 is closed between the supply pins, so the top routes no signal
 over the block. The kit has one set of extraction rules, so the three SPEF files
 are copies of one extraction, named by corner. The netlists leave out taps and
-fill. The SDCs beside the ECO views carry the final figures.
+fill. The SDCs beside the ECO and single-issue views carry the final figures.
 
 The models are at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each
 is written in a session of its own from ``func.sdc`` less its ``set_driving_cell``
@@ -222,19 +237,22 @@ synchronizers, so ``rst_n`` and ``presetn`` then drive their domains directly. T
 tester pins have 4.5 ns of input and output delay against the mean arrival, with a
 BUFx2 driver and a 5 fF load.
 
-- Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold 969
-  flops and chain 7 holds 970, which covers every register but the six of the three
-  reset synchronizers.
+- Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. In the base and ECO
+  databases chains 0 to 6 hold 969 flops and chain 7 holds 970, which covers every
+  register but the six of the three reset synchronizers. The single-issue database
+  adds its three flops to chains 1, 2 and 3, which then hold 970 (7,756 flops).
 - The chains are stitched by location after placement. The flops are cut into
   eight strips from west to east, chain 0 the westmost, and each chain runs through
   its strip in bands of ten rows from south to north.
 - Each chain takes its falling-edge flops first (37 in chains 0 and 4, 38 in the
   others), so ``scan_in`` is taken at the falling edge of ``clk``. The only change of
   edge along a chain is from falling to rising, which needs no lock-up latch.
-- The ASAP7 scan flop has only an inverted output, so ``make scan-shift`` reads
-  chains 0 to 6 inverted from end to end and chain 7 not. No separate chain file is
-  written, so a test-pattern generator at the top traces the chains from the
-  netlist.
+- The ASAP7 scan flop has only an inverted output, so a chain inverts from end to
+  end when it holds an odd number of flops (``make scan-shift`` prints each chain's
+  polarity). The base and ECO databases have no separate chain file, so a
+  test-pattern generator traces their chains from the netlist. The single-issue
+  database comes with ``build/eco2/14_eco2_chains.tsv``, which its ECO stage writes
+  from the chains that it traced after the restitch.
 - ``scan_en`` feeds a buffer tree to every scan flop and to the test enable of the
   clock gates. It is constant in every signed-off mode, so only its transitions are
   checked, not its delay. The tester must let it settle between the last shift edge

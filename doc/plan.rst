@@ -323,3 +323,49 @@ pins lay near the final hold margin (``runs/2026-12-21-eco-base-at-final.rst``),
 the ECO touches 55 instances (``runs/2026-12-21-eco-rounds.rst``). The ECO netlist is
 proved equal to the routed base netlist, and the ECO database has its own sign-off
 configuration, ``signoff/sphene_sch_eco.toml``.
+
+Single-issue mode
+-----------------
+
+``CLASS_EN`` bit 4 (``SINGLE_ISSUE``) limits the scheduler to one issue a cycle, for
+power capping of a part and for bring-up of the second operand-collector lane. It
+came after release 1.1, so it goes in as an all-layer functional ECO on the routed
+database of the final-figure ECO. The base and the final-figure ECO stay as released.
+
+- The bit joins the class-enable register in the APB domain and its two-flop
+  synchronizer into ``clk``, with no reset on the synchronizer. APB reset forces the
+  synchronizer's input for bit 4 to 0 (dual issue), where bits 3:0 are forced to 1.
+- The synchronized bit joins the bank-three term of the second pick's eligibility,
+  which already blocks every entry. In the routed netlist that term is the AND of two
+  halves over the window, and the half over 24 entries feeds only the three gates that
+  end it, so one AND gate there adds the mode. The gate is in the single-cycle pick
+  loop.
+- The RTL, model and testbench change only as ``eco/single_issue.patch``, which make
+  applies to copies of the sources under ``build/eco2/src``. Sign-off compares the
+  new netlist with a resynthesis of that copy.
+- ``make eco2`` runs ``eco/eco2.tcl`` on a copy of ``build/eco/13_eco.odb``. New cells
+  take filler sites beside the cells they connect to and no start cell moves. The new
+  flops hang on their siblings' clock-tree leaf nets, and each goes into a different
+  chain of 969, in front of the nearest rising-edge flop, so the eight chains hold 969
+  or 970 of the 7,756 flops.
+- Only the new nets are repaired, by the final figures' own method: upsizing the new
+  driver first, then a delay cell at a hold end under 4 ps. The changed nets are
+  routed again incrementally, then fill, extraction, GDS and the hand-off views follow.
+
+The database has its own configuration, ``signoff/sphene_sch_eco2.toml``, at the
+final figures. Its results are in ``runs/2026-12-22-single-issue-eco.rst``.
+
+Configurations and modes
+------------------------
+
+=====================  ===================================  ==================================
+Configuration          Database                             Limits
+=====================  ===================================  ==================================
+``sphene_sch``         routed base, ``build/layout``         base figures (5 ps, 300 ps)
+``sphene_sch_eco``     final-figure ECO, ``build/eco``       final figures (10 ps, 220 ps)
+``sphene_sch_eco2``    single-issue ECO, ``build/eco2``      final figures (10 ps, 220 ps)
+=====================  ===================================  ==================================
+
+Each configuration is signed off in the three modes of the Test section, ``func``,
+``shift`` and ``capture``. The capture mode came with release 1.1 and is closed on
+every database.

@@ -138,3 +138,6 @@ eco2-checks: $(ECO2_ROUTED_DEF) $(ECO2_NETLIST)
 	$(MAKE) hold-share HOLD_DESIGN=$(ECO2_ROUTED_DEF) HOLD_PATTERN='$(ECO2_HOLD_PATTERN)'
 	$(MAKE) eco2-floorplan-check
 	$(MAKE) eco2-report
+
+# HAND-OFF VIEWS
+$(eval $(call views,eco2,$(ECO2_DATABASE),$(ECO2_ROUTED_DEF),$(ECO2_NETLIST),$(ECO2_GDS),$(ECO_SDC_DIR)))

@@ -202,6 +202,10 @@ proc add_cell {master_name name beside} {
   if {$master eq "NULL"} {
     error "no master $master_name"
   }
+  # A cell and a net of one name stop the netlist readers.
+  if {[$::block findNet $name] ne "NULL"} {
+    error "$name is already the name of a net"
+  }
   set inst [odb::dbInst_create $::block $master $name]
   if {$inst eq "NULL"} {
     error "cannot create $name"
@@ -215,6 +219,9 @@ proc add_cell {master_name name beside} {
 }
 
 proc add_net {name} {
+  if {[$::block findInst $name] ne "NULL"} {
+    error "$name is already the name of a cell"
+  }
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL"} {
     error "cannot create net $name"
@@ -286,7 +293,7 @@ connect $enable_mux Y $enable_next
 
 # READ-BACK
 set read_next [add_net eco2_read_data_4]
-set read_gate [add_cell AO31x2_ASAP7_75t_R eco2_read_data_4 $read_register]
+set read_gate [add_cell AO31x2_ASAP7_75t_R eco2_read_mux $read_register]
 connect $read_gate A1 $read_select
 connect $read_gate A2 $apb_running
 connect $read_gate A3 $enable_value
@@ -301,7 +308,7 @@ set first_inverse [add_net eco2_sync_first_n]
 set second_input [add_net eco2_sync_first]
 set second_inverse [add_net eco2_single_issue_core_n]
 
-set sync_gate [add_cell AND2x2_ASAP7_75t_R eco2_sync_input $first_sibling]
+set sync_gate [add_cell AND2x2_ASAP7_75t_R eco2_sync_gate $first_sibling]
 connect $sync_gate A $enable_value
 connect $sync_gate B $apb_running
 connect $sync_gate Y $first_input
