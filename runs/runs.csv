@@ -18,3 +18,4 @@ capture-base,5e197d8,48,GDS capture mode,302.9,0,6.2,0,0,7389.9,52770,capture mo
 capture-eco,5e197d8,48,GDS capture mode,302.8,0,4.5,0,0,7391.2,52777,capture mode timed on the release 1.0 ECO at 10 ps; flow extraction figures; sign-off capture +290.1 / +4.0 ps; nothing misses
 release-1.1-base,62034a6,48,GDS,55.6,0,6.2,0,0,7389.9,52770,clean-checkout make signoff (125 min) and signoff --release in three modes; SIGNOFF PASS both times; faults 3/3; capture +289.8 / +6.0 ps
 release-1.1-eco,62034a6,48,GDS,55.6,0,4.5,0,0,7391.2,52777,same run; ECO SIGNOFF PASS in make signoff and with --release; faults 3/3; capture +290.1 / +4.0 ps at 10 ps
+eco2-single-issue,48d836a,48,GDS single-issue ECO,42.7,0,4.5,0,0,7393.0,52787,single-issue ECO on the release 1.1 ECO database; 10 cells added and none moved; flow extraction figures; sign-off +56.0 / +4.0 ps; SIGNOFF PASS 30 passed with faults 4/4; recorded in runs/signoff.csv
