@@ -19,3 +19,6 @@ capture-eco,5e197d8,48,GDS capture mode,302.8,0,4.5,0,0,7391.2,52777,capture mod
 release-1.1-base,62034a6,48,GDS,55.6,0,6.2,0,0,7389.9,52770,clean-checkout make signoff (125 min) and signoff --release in three modes; SIGNOFF PASS both times; faults 3/3; capture +289.8 / +6.0 ps
 release-1.1-eco,62034a6,48,GDS,55.6,0,4.5,0,0,7391.2,52777,same run; ECO SIGNOFF PASS in make signoff and with --release; faults 3/3; capture +290.1 / +4.0 ps at 10 ps
 eco2-single-issue,48d836a,48,GDS single-issue ECO,42.7,0,4.5,0,0,7393.0,52787,single-issue ECO on the release 1.1 ECO database; 10 cells added and none moved; flow extraction figures; sign-off +56.0 / +4.0 ps; SIGNOFF PASS 30 passed with faults 4/4; recorded in runs/signoff.csv
+release-1.2-base,20081b2,48,GDS,55.6,0,6.2,0,0,7389.9,52770,clean checkout rebuilt bit for bit; signoff --release in its build: SIGNOFF PASS 30 passed; faults 3/3; record 18/18
+release-1.2-eco,20081b2,48,GDS,55.6,0,4.5,0,0,7391.2,52777,clean checkout rebuilt bit for bit; signoff --release in its build: SIGNOFF PASS 31 passed; faults 3/3; record 19/19
+release-1.2-eco2,20081b2,48,GDS single-issue ECO,42.7,0,4.5,0,0,7393.0,52787,clean checkout rebuilt bit for bit; signoff --release in the working build: SIGNOFF PASS 31 passed; faults 4/4; record 20/20
