@@ -141,3 +141,14 @@ eco2-checks: $(ECO2_ROUTED_DEF) $(ECO2_NETLIST)
 
 # HAND-OFF VIEWS
 $(eval $(call views,eco2,$(ECO2_DATABASE),$(ECO2_ROUTED_DEF),$(ECO2_NETLIST),$(ECO2_GDS),$(ECO_SDC_DIR)))
+
+# PICTURE OF THE ADDED CELLS
+ECO2_CELLS_PICTURE := $(ECO2_DIR)/$(TOP)_eco2_cells.png
+
+$(ECO2_CELLS_PICTURE): $(ECO2_GDS) $(ECO_ROUTED_DEF) $(ECO2_ROUTED_DEF) eco/eco2_picture.py
+	env QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) eco/eco2_picture.py --gds $(ECO2_GDS) --start-def $(ECO_ROUTED_DEF) \
+		--def $(ECO2_ROUTED_DEF) --out $@ > $(ECO2_DIR)/picture.log 2>&1 || { tail -n 20 $(ECO2_DIR)/picture.log; exit 1; }
+	@tail -n 1 $(ECO2_DIR)/picture.log
+
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_CELLS_PICTURE)

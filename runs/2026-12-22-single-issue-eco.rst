@@ -36,6 +36,15 @@ whether the netlist matches it.
 Cells added
 -----------
 
+.. image:: ../doc/images/sphene_sch_eco2_cells.png
+   :width: 600
+   :alt: layout of the single-issue database with the ten added cells marked in red
+
+The picture (``make eco2-picture``, ``eco/eco2_picture.py``, copied to
+``doc/images/sphene_sch_eco2_cells.png``) marks each added cell with a 4 um red square:
+eight near the APB registers at the north edge, the read-back gate further east, and
+the second-pick gate in the matrix region above the westmost macro group.
+
 Ten cells, all on former filler sites beside the cell that they connect to, and no
 start cell moved (``make eco2-touch``: 10 added, 0 removed, 0 resized, 0 moved, 0.02%
 of the 52,789 instances of the ECO database).
