@@ -30,7 +30,9 @@ endef
 FORCE:
 
 # SYNTHESIS
-SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+SYNTH_SDC := constraints/func.sdc
+SYNTH_SETTINGS :=
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_SETTINGS)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_CMD))
@@ -82,6 +84,9 @@ include checks/checks.mk
 include eco/eco.mk
 include eco/eco2.mk
 
+# 900 MHZ GRADE
+include flow/g900/g900.mk
+
 # CONTINUOUS INTEGRATION
 ci:
 	python3 -m pytest -q tests/test_model.py
@@ -96,6 +101,10 @@ ci:
 	$(MAKE) eco2-src
 	python3 -m pytest -q $(ECO2_SRC)/tree/tests/test_model.py
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-eco2
+	$(MAKE) g900-place g900-design
+	$(MAKE) g900-eq-placed
+	signoff run $(G900_SIGNOFF_CONFIG) --early $(G900_PLACED_DEF) --out $(BUILD)/signoff-early-g900
+	$(MAKE) g900-floorplan-check
 
 # SIGN-OFF
 # The sign-off command first, then the project's own checks of what it does not
@@ -103,7 +112,8 @@ ci:
 # capture timing by class, the routed netlist's equivalence with the RTL, the clock
 # tree's port registers and insertion delay, and the floorplan targets. The ECO database
 # and the single-issue database follow under their own configurations, with the checks
-# of their own, and the hand-off views of the three databases come last.
+# of their own, then the 900 MHz grade, and the hand-off views of the four databases
+# come last.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 ECO2_SIGNOFF_CONFIG := signoff/$(TOP)_eco2.toml
 
@@ -121,4 +131,7 @@ signoff: all
 	$(MAKE) eco2-synth eco2 eco2-gds
 	signoff run $(ECO2_SIGNOFF_CONFIG)
 	$(MAKE) eco2-checks
-	$(MAKE) views views-eco2
+	$(MAKE) g900 g900-design
+	signoff run $(G900_SIGNOFF_CONFIG)
+	$(MAKE) g900-checks
+	$(MAKE) views views-eco2 views-g900

@@ -138,6 +138,11 @@ def check_outline(layout, sizes, settings, failures, figures):
     target = float(settings["aspect_ratio"])
     if abs(aspect / target - 1) > 0.02:
         failures.append(f"outline: core width over height {aspect:.3f}, target {target}")
+    if settings["core_rows"]:
+        site_width, row_height = sizes[settings["site_name"]]
+        fixed = (int(settings["core_sites"]) * site_width, int(settings["core_rows"]) * row_height)
+        if abs(width - fixed[0]) > 0.001 or abs(height - fixed[1]) > 0.001:
+            failures.append(f"outline: core {width:.3f} x {height:.3f} um, settings fix {fixed[0]:.3f} x {fixed[1]:.3f}")
     margin = float(settings["core_margin"])
     for edge, value in (("west", left - layout.die[0]), ("south", bottom - layout.die[1]),
                         ("east", layout.die[2] - right), ("north", layout.die[3] - top)):
@@ -161,10 +166,15 @@ def check_utilization(layout, floorplan, core, sizes, spacers, settings, failure
     twins = list(zip(words[0::2], words[1::2]))
 
     start = sum(area_after_scan(master, sizes, twins) for master, *_ in floorplan.components.values())
-    target = float(settings["target_utilization"])
     figures["starting_utilization_pct"] = f"{100 * start / core_area:.1f}"
-    if abs(start / core_area - target) > 0.01:
-        failures.append(f"utilization: {100 * start / core_area:.1f}% at the floorplan, target {100 * target:.0f}%")
+    if settings["utilization_ceiling"]:
+        ceiling = float(settings["utilization_ceiling"])
+        if start / core_area > ceiling:
+            failures.append(f"utilization: {100 * start / core_area:.1f}% at the floorplan, ceiling {100 * ceiling:.0f}%")
+    else:
+        target = float(settings["target_utilization"])
+        if abs(start / core_area - target) > 0.01:
+            failures.append(f"utilization: {100 * start / core_area:.1f}% at the floorplan, target {100 * target:.0f}%")
 
     placed = sum(sizes[master][0] * sizes[master][1] for master, *_ in layout.components.values() if master not in spacers)
     limit = float(settings["placed_utilization_limit"])
@@ -335,7 +345,10 @@ def check_keepouts(layout, sizes, spacers, boxes, lifted, settings, failures, fi
             dy = min(y + height, region[3]) - max(y, region[1])
             area += dx * dy
     figures["matrix_region_um"] = f"{region[2] - region[0]:.1f} x {region[3] - region[1]:.1f}"
-    figures["matrix_region_density_pct"] = f"{100 * area / ((region[2] - region[0]) * (region[3] - region[1])):.1f}"
+    density = area / ((region[2] - region[0]) * (region[3] - region[1]))
+    figures["matrix_region_density_pct"] = f"{100 * density:.1f}"
+    if settings["matrix_density_limit"] and density > float(settings["matrix_density_limit"]):
+        failures.append(f"keep-outs: matrix region {100 * density:.1f}% full, ceiling {100 * float(settings['matrix_density_limit']):.0f}%")
 
 
 def check_pins(layout, settings, failures, figures):

@@ -4,8 +4,8 @@ Design review
 The architecture plan was reviewed before design work by reviewers who had no part
 in it and worked only from the requirements and the plan. They worked concrete
 cases through it and reported faults that they could show. A second review of the
-plan later added two cases (S1 and S2), and a review of the single-issue change added
-R11 to R13. Every finding is fixed in the plan or the
+plan later added two cases (S1 and S2), a review of the single-issue change added
+R11 to R13, and a review of the 900 MHz grade added R14 to R17. Every finding is fixed in the plan or the
 specification, and each row names the directed case (``tests/cases/NAME``), bench
 run (``test=NAME``) or layout run that covers it.
 
@@ -133,3 +133,44 @@ run (``test=NAME``) or layout run that covers it.
      - The plan names ``capture`` (from release 1.1, closed on both earlier
        databases) and the three configurations.
      - sign-off of ``sphene_sch_eco2`` in all three modes
+   * - R14
+     - medium
+     - The grade keeps the 16,977 um2 outline but had no utilization ceiling. The
+       46% start holds only up to 6,583 um2 of cells after scan. Growth of 5% gives
+       47.9%, 10% gives 49.9%, and the matrix region, sized for 50%, reaches about
+       55% where it is most crowded.
+     - Same outline for a drop-in part, with at most 50% starting utilization and at
+       most 55% in the matrix region, held by the floorplan check from the first
+       synthesis on. A netlist over that is brought back by area recovery off the
+       critical paths.
+     - ``make g900-floorplan-check`` on the placed DEF in CI,
+       ``make g900-floorplan-check-routed`` in ``make signoff``, the planted fault
+       ``crowded_matrix_region`` of ``sphene_sch_900``, the first synthesis's area in
+       ``runs/2026-12-22-g900-placement.rst``
+   * - R15
+     - medium
+     - Scaling the port budgets with the period (40%, 54.4% and 44.8% of it) gave the
+       block 56, 76 and 62 ps that do not exist, because the neighbours'
+       clock-to-output and the wires to the west edge do not speed up with the clock.
+     - The budgets stay in picoseconds (500, 680 and 560 ps). The block's own share
+       shrinks by the whole 139 ps, to 431 ps on tags and credits.
+     - sign-off slack and the port-budget check of ``sphene_sch_900`` in ``func``
+   * - R16
+     - low
+     - The drop estimate of 2.6% scaled only the switching power of the 800 MHz
+       netlist. The grade's extra cells and SLVT cells leak at 100 C whatever the
+       clock, so 2.6% is a floor and a grid sized for it may still miss.
+     - The drop is computed from the grade's own placed netlist, Vt mix and 900 MHz
+       workload before the grid change is sized, and the change leaves margin under
+       2.5%.
+     - sign-off ``ir`` of ``sphene_sch_900``, and the grid record in
+       ``runs/2026-12-22-g900-grid.rst`` with the drop before and after
+   * - R17
+     - low
+     - "Every flop in eight chains" contradicted the released design, which keeps the
+       reset synchronizers out, and would have changed the count from 7,756 and let
+       shift disturb the domain resets.
+     - Every flop except the reset synchronizers' (7,756), in eight chains balanced
+       within one flop.
+     - ``make scan-shift`` and ``make scan-capture`` on the grade's routed netlist,
+       and the floorplan and scan check (chains of 969 and 970)

@@ -110,9 +110,16 @@ $(ECO2_REPORT_DIR)/new_paths_%.tsv: $(ECO2_DATABASE) eco/eco2_report.tcl $(LAYOU
 .PHONY: eco2-report
 eco2-report: $(foreach corner,slow fast,$(foreach mode,func shift capture,$(ECO2_REPORT_DIR)/new_paths_$(corner)_$(mode).tsv))
 
+# UNKNOWN OUTPUTS ON THE PATCHED RTL
+# The four-state run from reset on the patched sources. Its bench writes noise into
+# the spare CLASS_EN bits, which sets the single-issue bit at random.
+.PHONY: eco2-xprop
+eco2-xprop: eco2-src
+	$(MAKE) xprop RTL_FILES="$(ECO2_RTL_FILES)" CHECK_DIR=$(ECO2_DIR)/checks
+
 # OWN CHECKS OF THE SINGLE-ISSUE DATABASE
-# Touched instances against the ECO database, both equivalence proofs, scan shift and
-# capture through the new netlist, the capture timing by class, the SLVT and
+# Touched instances against the ECO database, both equivalence proofs, unknown outputs
+# of the patched RTL, scan shift and capture through the new netlist, the capture timing by class, the SLVT and
 # hold-buffer shares, the floorplan and scan targets and the new paths.
 ECO2_HOLD_PATTERN := hold[0-9]+|eco_hold[0-9]+|eco2_hold[0-9]*
 
@@ -130,6 +137,7 @@ $(eval $(call capture_report,eco2,$(ECO2_DATABASE),$(ECO_SDC_DIR)/func.sdc,$(ECO
 eco2-checks: $(ECO2_ROUTED_DEF) $(ECO2_NETLIST)
 	$(MAKE) eco2-touch
 	$(MAKE) eco2-eq
+	$(MAKE) eco2-xprop
 	$(MAKE) eq-held
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO2_NETLIST)
 	$(MAKE) scan-capture CAPTURE_NETLIST=$(ECO2_NETLIST) CAPTURE_NAME=eco2

@@ -364,22 +364,38 @@ repair_timing -setup -setup_margin $cts_setup_margin
 report_scenes "setup repaired"
 
 # HOLD REPAIR
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-repair_timing -hold -hold_margin $hold_margin
+# Cells that hold repair adds are counted against the hold-buffer limit.
 set hold_area 0.0
 set hold_count 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    set hold_area [expr {$hold_area + [master_area [$inst getMaster]]}]
-    incr hold_count
+proc repair_hold {} {
+  set before {}
+  foreach inst [$::block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin $::hold_margin
+  foreach inst [$::block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      set ::hold_area [expr {$::hold_area + [master_area [$inst getMaster]]}]
+      incr ::hold_count
+    }
   }
 }
+repair_hold
 
 # LEGALIZATION
 detailed_placement
+
+# REPAIR ON THE LEGAL PLACEMENT
+# Legalization moves the cells that the repair added or enlarged, which can undo
+# much of the repair where the loop's cells crowd. Where the settings ask for it,
+# setup and hold are repaired once more on the legal places.
+if {$legal_repair} {
+  estimate_parasitics -placement
+  report_scenes "legalized before the second repair"
+  repair_timing -setup -setup_margin $cts_setup_margin
+  repair_hold
+  detailed_placement
+}
 check_placement
 global_connect
 check_supplies

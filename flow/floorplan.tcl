@@ -38,9 +38,14 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set sites [expr {round($aspect_ratio * $rows * $row_height / $site_width)}]
+if {$core_rows ne ""} {
+  set rows $core_rows
+  set sites $core_sites
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+  set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+  set sites [expr {round($aspect_ratio * $rows * $row_height / $site_width)}]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -50,8 +55,13 @@ puts [format "floorplan: cells after scan %.1f um2 (%d flip-flops counted as sca
 puts [format "floorplan: macros %d, %.1f um2" $macros $macro_area]
 puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), %.1f um2" \
   $core_width $core_height $rows $sites [expr {$core_width * $core_height}]]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: die %.3f x %.3f um, starting utilization %.1f%%" \
-  $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  $die_width $die_height [expr {100.0 * $start_utilization}]]
+if {$utilization_ceiling ne "" && $start_utilization > $utilization_ceiling} {
+  error [format "starting utilization %.1f%% is over the ceiling of %.0f%%" \
+    [expr {100.0 * $start_utilization}] [expr {100.0 * $utilization_ceiling}]]
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,7 +1,12 @@
 LAYOUT_DIR := $(BUILD)/layout
-LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
+# A speed grade runs these stages with its own folder, constraints and settings file.
+LAYOUT_FUNC_SDC := constraints/func.sdc
+LAYOUT_SHIFT_SDC := constraints/shift.sdc
+LAYOUT_CAPTURE_SDC := constraints/capture.sdc
+GRADE_SETTINGS :=
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(GRADE_SETTINGS)
 LAYOUT_ENV = env FLOW_HOME=$(FLOW_HOME) NETLIST=$(SYNTH_NETLIST) LAYOUT_DIR=$(LAYOUT_DIR) \
-	FUNC_SDC=constraints/func.sdc PIN_DIR=pins
+	FUNC_SDC=$(LAYOUT_FUNC_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) PIN_DIR=pins $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS))
 PIN_ORDER := pins/south.csv pins/west.csv pins/north.csv
 
 PLACED_DEF := $(LAYOUT_DIR)/9_stitch.def
@@ -35,7 +40,7 @@ $(eval $(call layout_stage,4_region,matrix_region,$(LAYOUT_DIR)/3_macros.odb))
 $(eval $(call layout_stage,5_taps,taps,$(LAYOUT_DIR)/4_region.odb))
 $(eval $(call layout_stage,6_pdn,pdn,$(LAYOUT_DIR)/5_taps.odb))
 $(eval $(call layout_stage,7_scan,scan_swap,$(LAYOUT_DIR)/6_pdn.odb))
-$(eval $(call layout_stage,8_place,place,$(LAYOUT_DIR)/7_scan.odb constraints/func.sdc))
+$(eval $(call layout_stage,8_place,place,$(LAYOUT_DIR)/7_scan.odb $(LAYOUT_FUNC_SDC)))
 $(eval $(call layout_stage,9_stitch,scan_stitch,$(LAYOUT_DIR)/8_place.odb))
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/9_stitch.odb
@@ -59,7 +64,7 @@ floorplan-check: $(PLACED_DEF)
 	python3 checks/floorplan_check.py --def $(PLACED_DEF)
 
 # CLOCK TREE, ROUTING AND FINISH
-TIMING_SDC := constraints/func.sdc constraints/shift.sdc
+TIMING_SDC := $(LAYOUT_FUNC_SDC) $(LAYOUT_SHIFT_SDC)
 ROUTED_DEF := $(LAYOUT_DIR)/12_finish.def
 ROUTED_NETLIST := $(LAYOUT_DIR)/12_finish.v
 
@@ -108,7 +113,7 @@ $(5)/summary_%.txt: $(2) $(3) $(4) flow/capture_report.tcl $(LAYOUT_COMMON)
 capture-report-$(1): $(5)/summary_slow.txt $(5)/summary_fast.txt
 endef
 
-$(eval $(call capture_report,base,$(LAYOUT_DIR)/12_finish.odb,constraints/func.sdc,constraints/capture.sdc,$(LAYOUT_DIR)/reports/capture))
+$(eval $(call capture_report,base,$(LAYOUT_DIR)/12_finish.odb,$(LAYOUT_FUNC_SDC),$(LAYOUT_CAPTURE_SDC),$(LAYOUT_DIR)/reports/capture))
 
 capture-report: capture-report-base
 

@@ -45,6 +45,11 @@ set y1 [snap_down [expr {($bottom + $top - $height) / 2}] $row_height]
 set x2 [expr {$x1 + $width}]
 set y2 [expr {$y1 + $height}]
 
+set fill [expr {$member_area / ($width * $height)}]
+if {$matrix_density_limit ne "" && $fill > $matrix_density_limit} {
+  error [format "matrix region is %.1f%% full, over the ceiling of %.0f%%" [expr {100 * $fill}] [expr {100 * $matrix_density_limit}]]
+}
+
 set region [odb::dbRegion_create $block matrix]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [um $x1] [um $y1] [um $x2] [um $y2]

@@ -57,6 +57,17 @@ repair_timing -setup -setup_margin $place_setup_margin
 
 # LEGALIZATION
 detailed_placement
+
+# REPAIR ON THE LEGAL PLACEMENT
+# Legalization moves the cells that the repair added or enlarged, which can undo
+# much of the repair where the loop's cells crowd. Where the settings ask for it,
+# setup is repaired once more on the legal places.
+if {$legal_repair} {
+  estimate_parasitics -placement
+  puts [format "place: setup WNS %.1f ps after legalization, before the second repair" [worst_slack -max]]
+  repair_timing -setup -setup_margin $place_setup_margin
+  detailed_placement
+}
 check_placement
 global_connect
 check_supplies

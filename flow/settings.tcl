@@ -40,6 +40,9 @@ set target_utilization 0.46
 set aspect_ratio 1.4                    ;# width over height
 set macro_count 12
 set core_margin 1.08                    ;# four rows and twenty sites
+set core_rows ""                        ;# empty: the outline follows the cell area
+set core_sites ""
+set utilization_ceiling ""              ;# empty: no ceiling beyond the target
 
 # PINS
 set south_pin_layers {M5 M7}
@@ -65,6 +68,7 @@ set matrix_patterns {u_dep_matrix.* u_age_select.*}
 set matrix_density 0.5
 set matrix_aspect 3.0                   ;# width over height, a band across the centre
 set matrix_band_gap 3.24                ;# above the macros, for entry fields and release
+set matrix_density_limit ""             ;# empty: no ceiling beyond the density above
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
@@ -107,6 +111,7 @@ set place_kept_cells {*.u_bypass.u_select*}  ;# reset test muxes, kept from plac
 set core_clock clk
 set setup_target_ps -62                 ;# core clock, at placement
 set place_setup_margin 0
+set legal_repair 0                      ;# 1: repair once more after legalization, here and after the tree
 
 # PICTURE
 set picture_width 640
@@ -184,3 +189,11 @@ foreach flavour {R L SL} {
 }
 set gds_allow_empty {fakeregfile_.*}    ;# the kit has no layout of the macro, so it stays a black box
 set picture_layers {M2 M3 M4 M5 M6 M7}  ;# signal layers, without the rails and the mesh
+
+# SPEED GRADE
+# A grade's own settings file, named by GRADE_SETTINGS, is read last and overrides
+# the values above.
+set grade_settings [setting_from_environment GRADE_SETTINGS ""]
+if {$grade_settings ne ""} {
+  source $grade_settings
+}
