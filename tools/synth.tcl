@@ -49,7 +49,7 @@ set_keep_hierarchy -all -across
 set_flatten_separator .
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Clock gates are kit cells placed in their wrappers. Keep each one even where
 # synthesis sees it always enabled.
@@ -64,7 +64,15 @@ set_dont_touch $kit_clock_cells
 # scan flops, placement, the clock tree and the half-cycle paths into the falling-edge
 # macro registers.
 set_layout_estimate -figures {aim 0.80}
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+set synth_effort $::env(SYNTH_EFFORT)
+
+# SPEED GRADE
+# A grade's own synthesis settings, named by SYNTH_SETTINGS, replace those above.
+if {$::env(SYNTH_SETTINGS) ne ""} {
+    source $::env(SYNTH_SETTINGS)
+}
+
+synthesize -effort $synth_effort -stages $out_dir/stages
 
 # NETLIST
 write_netlist -flat -paths $out_dir/sphene_sch.v
