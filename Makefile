@@ -113,12 +113,15 @@ ci:
 # tree's port registers and insertion delay, and the floorplan targets. The ECO database
 # and the single-issue database follow under their own configurations, with the checks
 # of their own, then the 900 MHz grade, and the hand-off views of the four databases
-# come last.
+# come last. make signoff SIGNOFF_FLAGS=--release holds every configuration to the
+# release bars in the same run.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 ECO2_SIGNOFF_CONFIG := signoff/$(TOP)_eco2.toml
 
+SIGNOFF_FLAGS :=
+
 signoff: all
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks SCAN_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) scan-capture CAPTURE_NETLIST=$(ROUTED_NETLIST) CAPTURE_NAME=base
 	$(MAKE) capture-report-base
@@ -126,12 +129,12 @@ signoff: all
 	$(MAKE) clock-report floorplan-check
 	python3 checks/floorplan_check.py --def $(ROUTED_DEF)
 	$(MAKE) eco eco-gds eco-measure
-	signoff run $(ECO_SIGNOFF_CONFIG)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-checks
 	$(MAKE) eco2-synth eco2 eco2-gds
-	signoff run $(ECO2_SIGNOFF_CONFIG)
+	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) eco2-checks
 	$(MAKE) g900 g900-design
-	signoff run $(G900_SIGNOFF_CONFIG)
+	signoff run $(G900_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) g900-checks
 	$(MAKE) views views-eco2 views-g900

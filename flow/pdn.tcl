@@ -39,7 +39,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # so each stack is as wide as the strap allows: with single cuts the first sign-off
 # read 5.6% of static drop at the macros, against 1.6% at the cells.
 define_pdn_grid -name macros -macro -cells $macro_master -halo $macro_halo
-add_pdn_connect -grid macros -layers {M4 M9} -min_width_layers {M5 M6 M7 M8}
+set stack_options {}
+if {$macro_stack_min_width_layers ne ""} {
+  lappend stack_options -min_width_layers $macro_stack_min_width_layers
+}
+if {$macro_stack_cut_pitch ne ""} {
+  lappend stack_options -cut_pitch $macro_stack_cut_pitch
+}
+add_pdn_connect -grid macros -layers {M4 M9} {*}$stack_options
 
 pdngen -failed_via_report $layout_dir/pdn_failed_vias.rpt
 

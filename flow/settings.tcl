@@ -87,6 +87,8 @@ set m8_pitch 10.8                       ;# forty rows, so every strap lies midwa
 set m8_offset_rows 11.5
 set m8_m9_cut_pitch 0.114
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+set macro_stack_min_width_layers {M5 M6 M7 M8} ;# single cuts from V4 to V7 in the macros' stacks
+set macro_stack_cut_pitch ""
 
 # SCAN
 set scan_enable_port scan_en
