@@ -20,10 +20,12 @@ columns = (x2 - x1) // step
 moved = 0
 
 
+# Fill and tap cells count for no area in the check, so only logic cells are moved
 def move(match):
     global moved
-    x, y = int(match.group(2)), int(match.group(3))
-    if moved >= args.count or x1 <= x < x2 and y1 <= y < y2:
+    master = match.group(2)
+    x, y = int(match.group(3)), int(match.group(4))
+    if moved >= args.count or master.startswith(("FILLER", "TAPCELL", "DECAP")) or x1 <= x < x2 and y1 <= y < y2:
         return match.group(0)
     place_x = x1 + (moved % columns) * step + units // 2
     place_y = y1 + (moved // columns) * step % (y2 - y1 - step)
@@ -32,7 +34,7 @@ def move(match):
 
 
 components = re.search(r"^COMPONENTS \d+ ;\n.*?^END COMPONENTS", text, re.S | re.M)
-body = re.sub(r"(\+ PLACED )\( (-?\d+) (-?\d+) \)", move, components.group(0))
+body = re.sub(r"^(\s*- \S+ (\S+) .*?\+ PLACED )\( (-?\d+) (-?\d+) \)", move, components.group(0), flags=re.M)
 text = text[:components.start()] + body + text[components.end():]
 open(args.def_file, "w").write(text)
 print(f"moved {moved} placed cells into the matrix region")
