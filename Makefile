@@ -104,7 +104,7 @@ ci:
 	$(MAKE) g900-place g900-design
 	$(MAKE) g900-eq-placed
 	signoff run $(G900_SIGNOFF_CONFIG) --early $(G900_PLACED_DEF) --out $(BUILD)/signoff-early-g900
-	$(MAKE) g900-floorplan-check
+	$(MAKE) g900-floorplan-check g900-reference-check
 
 # SIGN-OFF
 # The sign-off command first, then the project's own checks of what it does not

@@ -384,6 +384,24 @@ def check_pins(layout, settings, failures, figures):
             failures.append(f"pins: {name} is in no pin order file")
 
 
+# Outline, macro places and orientations, and pin places and layers of another
+# DEF, such as the released layout that a speed grade must match
+def check_reference(layout, reference, settings, failures, figures):
+    if [round(v, 3) for v in layout.die] != [round(v, 3) for v in reference.die]:
+        failures.append(f"reference: die {layout.die} differs from {reference.die}")
+    macros = {name: entry[1:4] for name, entry in reference.components.items() if entry[0] == settings["macro_master"]}
+    moved = [name for name, place in macros.items()
+             if name not in layout.components or tuple(layout.components[name][1:4]) != place]
+    if moved:
+        failures.append(f"reference: {len(moved)} of {len(macros)} macros differ in place or orientation, such as {sorted(moved)[0]}")
+    pins = [name for name, place in reference.pins.items() if layout.pins.get(name) != place]
+    extra = [name for name in layout.pins if name not in reference.pins]
+    if pins or extra:
+        failures.append(f"reference: {len(pins)} pins differ in layer or place and {len(extra)} are new, such as {sorted(pins + extra)[0]}")
+    figures["reference_macros"] = f"{len(macros) - len(moved)} of {len(macros)} in place"
+    figures["reference_pins"] = f"{len(reference.pins) - len(pins)} of {len(reference.pins)} in place"
+
+
 def layer_number(name):
     return int(name[1:]) if re.fullmatch(r"M\d+", name) else 0
 
@@ -496,6 +514,7 @@ def main():
     parser.add_argument("--def", dest="placed", default="build/layout/9_stitch.def")
     parser.add_argument("--floorplan", default="build/layout/1_floorplan.def")
     parser.add_argument("--settings", default=str(SETTINGS))
+    parser.add_argument("--reference", help="a DEF whose outline, macros and pins must be matched exactly")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -528,6 +547,10 @@ def main():
     check_pins(layout, settings, failures, figures)
     check_layers(layout, settings, failures, figures)
     check_chains(layout, settings, failures, figures)
+    if args.reference:
+        if not pathlib.Path(args.reference).is_file():
+            raise SystemExit(f"FAIL: {args.reference} is missing")
+        check_reference(layout, Def(args.reference), settings, failures, figures)
 
     for name, value in figures.items():
         print(f"{name}: {' '.join(value) if isinstance(value, list) else value}")

@@ -22,7 +22,8 @@ G900_MAKE = $(MAKE) SYNTH_DIR=$(G900_DIR)/synth RTL_FILES="$(ECO2_RTL_FILES)" SY
 	LAYOUT_CAPTURE_SDC=$(G900_SDC_DIR)/capture.sdc GRADE_SETTINGS=$(G900_SETTINGS) \
 	CHECK_DIR=$(G900_DIR)/checks EQ_DIR=$(BUILD)/eq-g900
 
-.PHONY: g900-synth g900-place g900-route g900 g900-floorplan-check g900-floorplan-check-routed g900-eq-placed g900-eq
+.PHONY: g900-synth g900-place g900-route g900 g900-floorplan-check g900-floorplan-check-routed g900-reference-check \
+	g900-eq-placed g900-eq
 
 g900-synth: eco2-src
 	$(G900_MAKE) synth
@@ -49,6 +50,14 @@ g900-floorplan-check:
 g900-floorplan-check-routed:
 	$(G900_FLOORPLAN_CHECK) $(G900_ROUTED_DEF)
 
+# OUTLINE, MACROS AND PINS OF THE RELEASED LAYOUT
+# The base's placed DEF holds the outline, macro places and orientations and pins of
+# release 1.2, and the grade must match them exactly.
+G900_REFERENCE_DEF ?= $(G900_PLACED_DEF)
+
+g900-reference-check:
+	$(G900_FLOORPLAN_CHECK) $(G900_REFERENCE_DEF) --reference $(PLACED_DEF)
+
 # EQUIVALENCE WITH THE PATCHED RTL
 g900-eq-placed: eco2-src
 	$(MAKE) eq NETLIST=$(G900_PLACED_NETLIST) SYNTH_DIR=$(G900_DIR)/synth EQ_DIR=$(BUILD)/eq-g900-placed EQ_RTL_FILES="$(ECO2_RTL_FILES)"
@@ -70,8 +79,8 @@ g900-design: $(G900_DESIGN)
 # OWN CHECKS OF THE GRADE
 # The routed netlist against the patched RTL, scan shift and capture through every
 # chain, unknown outputs of the patched RTL, the SLVT and hold-buffer shares, the
-# capture timing by class, the clock tree's port registers and the floorplan and scan
-# targets with the grade's ceilings.
+# capture timing by class, the clock tree's port registers, the floorplan and scan
+# targets with the grade's ceilings, and the outline, macros and pins of release 1.2.
 G900_CHECK_DIR := $(G900_DIR)/checks
 
 .PHONY: g900-checks
@@ -84,6 +93,7 @@ g900-checks: $(G900_ROUTED_DEF) $(G900_ROUTED_NETLIST)
 	$(MAKE) hold-share HOLD_DESIGN=$(G900_ROUTED_DEF)
 	$(G900_MAKE) capture-report clock-report
 	$(MAKE) g900-floorplan-check-routed
+	$(MAKE) g900-reference-check G900_REFERENCE_DEF=$(G900_ROUTED_DEF)
 
 # HAND-OFF VIEWS
 $(eval $(call views,g900,$(G900_LAYOUT_DIR)/12_finish.odb,$(G900_ROUTED_DEF),$(G900_ROUTED_NETLIST),$(G900_GDS),$(G900_SDC_DIR)))
