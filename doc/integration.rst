@@ -48,6 +48,37 @@ netlist of release 1.1 (``make eq-held``). Its sign-off configuration is
 generated again from ``build/eco2/14_eco2_chains.tsv`` (chain, position, flop and
 edge of every scan flop in shift order).
 
+900 MHz grade
+~~~~~~~~~~~~~
+
+The grade is a fourth database for a part whose core clock runs at 900 MHz. It has
+the function of the single-issue database, ``CLASS_EN`` bit 4 included, and the same
+outline, pins, pin order, supply pins, layers and macro places, so it drops into the
+same place. It is a new implementation, so its cells, clock tree and scan chain order
+differ from those of the other three databases.
+
+============  ==============================  ===============================  ===================================
+Database      Built by                        Constraints                      Database and GDS
+============  ==============================  ===============================  ===================================
+900 MHz       ``make g900`` (``make           ``constraints/g900/*.sdc``       ``build/g900/layout/12_finish.odb``,
+              g900-design`` for sign-off)                                      ``build/g900/layout/sphene_sch.gds``
+============  ==============================  ===============================  ===================================
+
+What differs for the top:
+
+- ``clk`` has a period of 1.111 ns in the functional mode. Shift, capture and
+  ``pclk`` stay at 10 ns.
+- The port budgets are the same figures in picoseconds as at 800 MHz, so the
+  neighbours must meet the same clock-to-output and wire delays as before
+  (Port timing below).
+- The macros' via stacks have more cuts, so the block's own drop stays under its
+  limit at the higher power. The M9 supply pins are unchanged.
+- The scan chains hold the same 7,756 flops in another order. Test patterns come
+  from the grade's own netlist.
+
+Its sign-off configuration is ``signoff/sphene_sch_900.toml``, and its views are written
+by ``make views-g900`` into ``build/views/g900``.
+
 Views
 -----
 

@@ -355,6 +355,109 @@ database of the final-figure ECO. The base and the final-figure ECO stay as rele
 The database has its own configuration, ``signoff/sphene_sch_eco2.toml``, at the
 final figures. Its results are in ``runs/2026-12-22-single-issue-eco.rst``.
 
+900 MHz grade
+-------------
+
+The grade is the function of release 1.2, single-issue bit included, at 900 MHz for a
+higher-clocked part. It drops into the same place in the shader core, so it keeps the
+outline, pins, pin order, layers and macro places and orientations of release 1.2. It
+is a new implementation from synthesis to GDS in ``build/g900``, not an ECO, built from
+the same patched copy of the sources as the single-issue database. The three released
+databases stay as they are and rebuild bit for bit.
+
+Constraints
+~~~~~~~~~~~
+
+The grade closes at the final figures from its first run. The port budgets stay the
+specification's figures in picoseconds, because the neighbours' clock-to-output and the
+wires to the west edge do not speed up with the clock. The block's own share of each
+port path therefore shrinks by the whole 139 ps.
+
+=========================================  ======================  ======================
+Item                                       Release 1.2             900 MHz grade
+=========================================  ======================  ======================
+``clk`` period, ``func``                   1.25 ns                 1.111 ns
+setup / hold uncertainty                   38 / 10 ps              38 / 10 ps
+maximum transition                         220 ps                  220 ps
+decode lane inputs (inside the block)      500 ps (750 ps)         500 ps (611 ps)
+writeback tags and credits (inside)        680 ps (570 ps)         680 ps (431 ps)
+issue lane outputs, ``dec*_ready``         560 ps (690 ps)         560 ps (551 ps)
+crossings and asynchronous inputs          1.25 ns                 1.111 ns
+APB, shift and capture, tester budgets     4.5 ns, ``clk`` 10 ns   unchanged
+=========================================  ======================  ======================
+
+The constraints are ``constraints/g900/func.sdc``, ``shift.sdc`` and ``capture.sdc``.
+They differ from the released ones only in these figures and add no exception.
+
+Budgets and levers
+~~~~~~~~~~~~~~~~~~
+
+The pick loop (row busy, pick 0, conflict, pick 1, grant) signs off at +56.0 ps of
+1,250 ps on the single-issue database, so it uses about 1,194 ps with uncertainty and
+OCV. At 1,111 ps it must lose about 83 ps, 7% of its delay. The loop is a cycle through
+one set of registers, so useful skew cannot help it as a whole. The levers, in order,
+are the mapping for the new period, the Vt mix within the 28% SLVT cap, the matrix
+region's shape and place, and sizing. An RTL restructure would come only after those
+fall short, as a patch after the single-issue patch that keeps every register and every
+cycle.
+
+Outline and ceilings
+~~~~~~~~~~~~~~~~~~~~
+
+The 46% starting utilization of the specification holds only while the cells after
+scan stay at or under 0.46 x 16,977 - 1,226 = 6,583 um2. The grade allows at most 50% at
+the start and at most 55% in the matrix region. The floorplan check counts utilization
+over the core (16,411 um2), which is stricter than over the die and puts the 50% ceiling
+at 0.50 x 16,411 - 1,226 = 6,980 um2 of cells after scan. A netlist over that would be
+brought back by area recovery off the critical paths, since an outline change would
+make another product.
+
+The grade's first synthesis gave 6,419 um2 of cells after scan, 46.6% of the core
+(``runs/2026-12-22-g900-placement.rst``), so no area recovery was needed. The matrix
+region keeps the base's shape and 50% density. A region at 55% and a width to height
+of 2 made the loop 122 ps worse at placement.
+
+Placement and repair
+~~~~~~~~~~~~~~~~~~~~
+
+At the grade's first placement the setup repair met the loop on the global placement
+(+1.1 ps), and legalization took it to -142.8 ps, because the loop's repaired cells
+crowd the region and moved up to 24 um. The grade therefore repairs setup once more on
+the legal placement, and setup and hold once more after the tree has been legalized
+(``legal_repair`` in ``flow/g900/settings.tcl``). Placement then read -22.3 ps, within
+the 5% target of -56 ps, and the loop needed no RTL change. Every cell on the worst
+path was already SLVT, so the Vt mix had no more to give there.
+
+Power grid
+~~~~~~~~~~
+
+The macros set the drop. Each takes its supply through one via stack per crossing of
+an M9 strap and an M4 supply stripe, 22 of each supply on most macros, and the
+release 1.2 stacks have one cut from V4 to V7, about 41 ohm each at the sign-off
+resistances. On the grade's first routed database, with that grid and the 900 MHz
+workload, the drop was 2.60% on each rail at the macros. The grade builds those stacks
+with as many cuts as each crossing holds at a 0.114 um pitch, about 20 ohm each, and
+the drop fell to 1.44% (``runs/2026-12-22-g900-grid.rst``). The M9 straps, which are
+the supply pins, and the M8 straps keep their places and widths.
+
+Scan
+~~~~
+
+Every flop except the six reset-synchronizer flops (7,756) goes into eight chains
+of 969 or 970, shifted at 100 MHz, as in release 1.2.
+
+Parts and databases
+~~~~~~~~~~~~~~~~~~~
+
+===================  ===================================  ==========================
+Part                 Database                             Configuration
+===================  ===================================  ==========================
+800 MHz, fallback    base, ``build/layout``               ``sphene_sch``
+800 MHz              final-figure ECO, ``build/eco``      ``sphene_sch_eco``
+800 MHz, one issue   single-issue ECO, ``build/eco2``     ``sphene_sch_eco2``
+900 MHz              grade, ``build/g900``                ``sphene_sch_900``
+===================  ===================================  ==========================
+
 Configurations and modes
 ------------------------
 
@@ -364,6 +467,7 @@ Configuration          Database                             Limits
 ``sphene_sch``         routed base, ``build/layout``         base figures (5 ps, 300 ps)
 ``sphene_sch_eco``     final-figure ECO, ``build/eco``       final figures (10 ps, 220 ps)
 ``sphene_sch_eco2``    single-issue ECO, ``build/eco2``      final figures (10 ps, 220 ps)
+``sphene_sch_900``     900 MHz grade, ``build/g900``         final figures at 1.111 ns
 =====================  ===================================  ==================================
 
 Each configuration is signed off in the three modes of the Test section, ``func``,

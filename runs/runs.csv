@@ -22,3 +22,10 @@ eco2-single-issue,48d836a,48,GDS single-issue ECO,42.7,0,4.5,0,0,7393.0,52787,si
 release-1.2-base,20081b2,48,GDS,55.6,0,6.2,0,0,7389.9,52770,clean checkout rebuilt bit for bit; signoff --release in its build: SIGNOFF PASS 30 passed; faults 3/3; record 18/18
 release-1.2-eco,20081b2,48,GDS,55.6,0,4.5,0,0,7391.2,52777,clean checkout rebuilt bit for bit; signoff --release in its build: SIGNOFF PASS 31 passed; faults 3/3; record 19/19
 release-1.2-eco2,20081b2,48,GDS single-issue ECO,42.7,0,4.5,0,0,7393.0,52787,clean checkout rebuilt bit for bit; signoff --release in the working build: SIGNOFF PASS 31 passed; faults 4/4; record 20/20
+synth-g900,pre-0a60fdb,48,synthesis,-150.1,-14472.8,,,,5853.9,41629,grade's first synthesis of the patched RTL at 1.111 ns; 6419.3 um2 after scan (46.6% of the core against the 50% ceiling)
+place-g900-a,pre-0a60fdb,48,global placement,-142.8,-19092.4,,,,,51488,one repair before legalization; +1.1 ps before legalization and -142.8 after; every loop cell already SLVT
+place-g900-e2,pre-0a60fdb*,48,global placement,-264.7,-16504.9,,,,,51786,matrix region at 55% and width to height 2.0; one repair (lever run)
+place-g900-b,0a60fdb,48,global placement,-22.3,-125.2,,,,,51278,second setup repair on the legal placement; 18.8% SLVT
+place-g900-e1,0a60fdb*,48,global placement,-11.2,-20.6,,,,,51947,as place-g900-b with synthesis at effort max and wire loads 1.5 times the estimate; not taken for run time
+route-g900-1,11ab216,48,GDS,-2.8,-2.8,6.2,0,0,7687.7,55731,release 1.2 grid; partial sign-off setup +5.2 / hold +5.8 ps; static drop 2.60% (fails 2.5%)
+route-g900-2,f25535a,48,GDS,-2.1,-2.1,4.6,0,0,7659.6,55753,multi-cut macro stacks and 15 ps repair margin; sign-off setup +8.5 / hold +5.4 ps; drop 1.44%; first sign-off failed only the crowded-region fault
