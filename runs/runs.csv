@@ -28,4 +28,4 @@ place-g900-e2,pre-0a60fdb*,48,global placement,-264.7,-16504.9,,,,,51786,matrix 
 place-g900-b,0a60fdb,48,global placement,-22.3,-125.2,,,,,51278,second setup repair on the legal placement; 18.8% SLVT
 place-g900-e1,0a60fdb*,48,global placement,-11.2,-20.6,,,,,51947,as place-g900-b with synthesis at effort max and wire loads 1.5 times the estimate; not taken for run time
 route-g900-1,11ab216,48,GDS,-2.8,-2.8,6.2,0,0,7687.7,55731,release 1.2 grid; partial sign-off setup +5.2 / hold +5.8 ps; static drop 2.60% (fails 2.5%)
-route-g900-2,f25535a,48,GDS,-2.1,-2.1,4.6,0,0,7659.6,55753,multi-cut macro stacks and 15 ps repair margin; sign-off setup +8.5 / hold +5.4 ps; drop 1.44%; first sign-off failed only the crowded-region fault
+route-g900-2,f25535a,48,GDS,-2.1,-2.1,4.6,0,0,7659.6,55753,multi-cut macro stacks and 15 ps repair margin; sign-off setup +8.5 / hold +5.4 ps; drop 1.44%; first sign-off failed only the crowded-region fault; second SIGNOFF PASS 29 passed, faults 3/3 (after f339d99)
