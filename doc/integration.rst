@@ -187,6 +187,13 @@ layout (``build/layout/reports/clock_12_finish.txt``) reads 300.7, 220.3 and
 174.9 ps with the flow's extraction, which the models carry. The ECO leaves the
 clock tree as it is.
 
+The 900 MHz grade has a tree of its own, of the same structure. Its sign-off
+(``runs/2026-12-22-g900-signoff.rst``) gives a mean arrival of 268 ps at SS, 199 ps
+at TT and 160 ps at FF, with 38.9 ps of skew over all registers and the port
+registers within 14.9 ps of the mean, and 125 ps for ``pclk`` at SS. The flow's clock
+report (``build/g900/layout/reports/clock_12_finish.txt``) reads 289.6, 213.8 and
+171.1 ps.
+
 Resets
 ------
 
@@ -247,6 +254,7 @@ Database  Static drop, worst rail                  Limit  Run
 ========  =======================================  =====  ======================================
 base      2.32%                                    2.5%   ``runs/2026-12-21-signoff-base.rst``
 ECO       2.32%                                    2.5%   ``runs/2026-12-21-eco-signoff.rst``
+900 MHz   1.44%, multi-cut macro stacks            2.5%   ``runs/2026-12-22-g900-grid.rst``
 ========  =======================================  =====  ======================================
 
 The drop is computed with each macro at its Liberty's internal power plus the
@@ -256,7 +264,8 @@ the block's share of the 2.5%, measured from its M9 pins, and the drop of the
 core's grid down to those pins adds to them.
 
 Power at the sustained workload is 78.5 mW, of which 62.9 mW is in the macros
-(base sign-off). The macro figures rest on a typical-only view and are estimates,
+(base sign-off), and 88.4 mW at 900 MHz, of which 70.5 mW is in the macros, with
+0.9 mW assumed per macro (sign-off of the grade). The macro figures rest on a typical-only view and are estimates,
 and the activity comes from a run without cell delays, so glitch power is left out.
 
 Test and scan

@@ -25,7 +25,7 @@ Ports
 =====================  ===  =====  ====================================================
 Port                   Dir  Width  Use
 =====================  ===  =====  ====================================================
-``clk``                in   1      core clock, 800 MHz
+``clk``                in   1      core clock, 800 MHz (900 MHz in the faster grade)
 ``rst_n``              in   1      core reset, low active, asynchronous assertion
 ``pclk``               in   1      APB clock, 100 MHz, asynchronous to ``clk``
 ``presetn``            in   1      APB reset, low active, asynchronous assertion
