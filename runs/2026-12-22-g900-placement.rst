@@ -96,3 +96,21 @@ its time. It was not taken. The grade goes on from place-g900-b, with no RTL cha
 
 Not checked here: the spread between placement seeds, which was about 40 ps at depth
 40 on the base, and whether effort or wire load gave the 11 ps of place-g900-e1.
+
+Port paths
+----------
+
+The port groups of place-g900-b at placement (``8_place``), at SS with ideal clocks,
+against the grade's budgets in ``constraints/g900/func.sdc``:
+
+=====================================  =========  ==========================================
+Group                                  Slack      Worst end
+=====================================  =========  ==========================================
+writeback tags and credits (680 ps)    +161.9 ps  ``cr_return[1]`` into ``u_credits.returned[1]``
+issue lane outputs (560 ps)            +215.3 ps
+``dec*_ready`` (560 ps)                +200.9 ps
+decode lane inputs (500 ps)            +317.5 ps
+=====================================  =========  ==========================================
+
+The tags and credits have 431 ps inside the block at 1.111 ns, and the worst of them
+used 269 ps of it, so no port path bound the grade; its misses were all on the loop.
