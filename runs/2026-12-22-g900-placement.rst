@@ -94,8 +94,31 @@ shape and 50% density. The heavier mapping gained 11 ps at placement for 0.6% mo
 area, but its synthesis took about four times as long, which CI could not hold within
 its time. It was not taken. The grade goes on from place-g900-b, with no RTL change.
 
-Not checked here: the spread between placement seeds, which was about 40 ps at depth
-40 on the base, and whether effort or wire load gave the 11 ps of place-g900-e1.
+Not checked here: whether effort or wire load gave the 11 ps of place-g900-e1.
+
+Placement seeds
+---------------
+
+The grade's placement was repeated at placement seeds 1, 2 and 3 in a scratch clone of
+749d3c9, with ``set place_seed N`` added to a copy of ``flow/g900/settings.tcl`` and
+``make g900-place SYNTH_THREADS=4 PNR_THREADS=4``, from the same synthesis. Seed 1 is
+the grade as built (15 ps repair margin, g900-2); at four threads it read the same
+-35.0 ps as the 8-thread run of ``runs/2026-12-22-g900-signoff.rst``.
+
+======  ===========================  ==========================  =============  ======
+Seed    After legalization, before   After the second repair     Failing ends   SLVT
+        the second repair
+======  ===========================  ==========================  =============  ======
+1       -134.8 ps                    -35.0 ps, TNS -193.2 ps     23             17.8%
+2       -92.6 ps                     -40.1 ps, TNS -356.6 ps     19             17.2%
+3       -62.6 ps                     -11.6 ps, TNS -28.1 ps      5              19.0%
+======  ===========================  ==========================  =============  ======
+
+The spread is 28.5 ps at placement over three seeds, and 72 ps before the second
+repair. All three meet the placement target of -56 ps. The seed as built is the middle
+one. The other seeds were not routed, so how the spread carries to sign-off is not
+known; the grade's +8.5 ps of setup at sign-off is smaller than this spread. The seed
+was not changed, since picking the best of a few seeds is no fix of a cause.
 
 Port paths
 ----------

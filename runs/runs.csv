@@ -29,3 +29,6 @@ place-g900-b,0a60fdb,48,global placement,-22.3,-125.2,,,,,51278,second setup rep
 place-g900-e1,0a60fdb*,48,global placement,-11.2,-20.6,,,,,51947,as place-g900-b with synthesis at effort max and wire loads 1.5 times the estimate; not taken for run time
 route-g900-1,11ab216,48,GDS,-2.8,-2.8,6.2,0,0,7687.7,55731,release 1.2 grid; partial sign-off setup +5.2 / hold +5.8 ps; static drop 2.60% (fails 2.5%)
 route-g900-2,f25535a,48,GDS,-2.1,-2.1,4.6,0,0,7659.6,55753,multi-cut macro stacks and 15 ps repair margin; sign-off setup +8.5 / hold +5.4 ps; drop 1.44%; first sign-off failed only the crowded-region fault; second SIGNOFF PASS 29 passed, faults 3/3 (after f339d99)
+place-g900-s1,749d3c9*,48,global placement,-35.0,-193.2,,,,,51450,seed probe at 4 threads: seed 1 as built; -134.8 ps before the second repair
+place-g900-s2,749d3c9*,48,global placement,-40.1,-356.6,,,,,51331,seed probe at 4 threads: place_seed 2; -92.6 ps before the second repair
+place-g900-s3,749d3c9*,48,global placement,-11.6,-28.1,,,,,51479,seed probe at 4 threads: place_seed 3; -62.6 ps before the second repair; not routed
