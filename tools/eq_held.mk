@@ -1,10 +1,11 @@
 # EQUIVALENCE WITH THE BIT CLEAR
 # Include this file after HELD_NETLIST, ECO_NETLIST and EQ_HELD_DIR are set. The
 # held copy of the single-issue netlist is compared with the released ECO netlist,
-# register by register, in functional mode.
+# register by register, in functional mode. Both netlists are prerequisites of the
+# stamp, so that a clean build writes the held copy before hashing it.
 .PHONY: eq-held
 
-$(EQ_HELD_DIR)/inputs.sha: FORCE
+$(EQ_HELD_DIR)/inputs.sha: FORCE $(ECO_NETLIST) $(HELD_NETLIST)
 	$(call stamp,$@,$(ECO_NETLIST) $(HELD_NETLIST) $(EQ_HELD_FILES),$(EQ_VERSION) $(EQ_ECO_COVER_CMD) $(EQ_HELD_JOB_CMD))
 
 $(EQ_HELD_DIR)/verdict.txt: $(EQ_HELD_DIR)/inputs.sha $(ECO_NETLIST) $(HELD_NETLIST)
