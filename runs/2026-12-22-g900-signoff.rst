@@ -144,8 +144,8 @@ outline, macros and pins of 1.2        12 of 12 macros, 709 of 709 pins in place
 ``make views-g900`` wrote the views, and their check passed (the models within 0.45 ps
 of the block's own timing).
 
-Not run on the grade: ``signoff run --release``, and ``make signoff`` from a clean
-checkout (README, Open items).
+``signoff run --release`` and ``make signoff`` from a clean checkout ran on the grade in
+the release 1.3 run (``runs/2026-12-22-release-1.3.rst``) and gave the same figures.
 
 Released databases
 ------------------

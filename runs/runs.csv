@@ -28,7 +28,13 @@ place-g900-e2,pre-0a60fdb*,48,global placement,-264.7,-16504.9,,,,,51786,matrix 
 place-g900-b,0a60fdb,48,global placement,-22.3,-125.2,,,,,51278,second setup repair on the legal placement; 18.8% SLVT
 place-g900-e1,0a60fdb*,48,global placement,-11.2,-20.6,,,,,51947,as place-g900-b with synthesis at effort max and wire loads 1.5 times the estimate; not taken for run time
 route-g900-1,11ab216,48,GDS,-2.8,-2.8,6.2,0,0,7687.7,55731,release 1.2 grid; partial sign-off setup +5.2 / hold +5.8 ps; static drop 2.60% (fails 2.5%)
-route-g900-2,f25535a,48,GDS,-2.1,-2.1,4.6,0,0,7659.6,55753,multi-cut macro stacks and 15 ps repair margin; sign-off setup +8.5 / hold +5.4 ps; drop 1.44%; first sign-off failed only the crowded-region fault; second SIGNOFF PASS 29 passed, faults 3/3 (after f339d99)
+route-g900-2,f25535a,48,GDS,-2.1,-2.1,4.6,0,0,7659.6,55753,multi-cut macro stacks and 15 ps repair margin; sign-off setup +8.5 / hold +5.4 ps; drop 1.44%; first sign-off failed only the crowded-region fault; second SIGNOFF PASS 29 passed; faults 3/3 (after f339d99)
 place-g900-s1,749d3c9*,48,global placement,-35.0,-193.2,,,,,51450,seed probe at 4 threads: seed 1 as built; -134.8 ps before the second repair
 place-g900-s2,749d3c9*,48,global placement,-40.1,-356.6,,,,,51331,seed probe at 4 threads: place_seed 2; -92.6 ps before the second repair
 place-g900-s3,749d3c9*,48,global placement,-11.6,-28.1,,,,,51479,seed probe at 4 threads: place_seed 3; -62.6 ps before the second repair; not routed
+release-1.3-try1,642f974,48,make signoff --release (stopped),55.6,0,6.2,0,0,7389.9,52770,clone in a folder without the locked limits beside it: base SIGNOFF PASS with lock not applicable; stopped and cloned beside them
+release-1.3-try2,749d3c9,48,make signoff --release (failed),42.7,0,4.5,0,0,7393.0,52787,base/ECO/single-issue SIGNOFF PASS 30/31/31; failed in eco2-checks: held-bit proof hashed its netlist before writing it; fixed in b90c29d
+release-1.3-base,b90c29d,48,GDS,55.6,0,6.2,0,0,7389.9,52770,clean-checkout make signoff --release (1 h 50 min; exit 0); rebuilt bit for bit; SIGNOFF PASS 30 passed; faults 3/3; record 18/18
+release-1.3-eco,b90c29d,48,GDS,55.6,0,4.5,0,0,7391.2,52777,same run; rebuilt bit for bit; SIGNOFF PASS 31 passed; faults 3/3; record 19/19
+release-1.3-eco2,b90c29d,48,GDS single-issue ECO,42.7,0,4.5,0,0,7393.0,52787,same run; rebuilt bit for bit; SIGNOFF PASS 31 passed; faults 4/4; record 20/20
+release-1.3-g900,b90c29d,48,GDS,-2.1,-2.1,4.6,0,0,7659.6,55753,same run; 900 MHz grade SIGNOFF PASS 30 passed; faults 3/3; record 19/19; sign-off +8.5 / +5.4 ps; same files at 4 threads
