@@ -127,5 +127,6 @@ CI
 --
 
 ``.ci/run`` with an empty ``HOME`` passed on 642f974 in 599 s beside the stopped first
-try and a placement probe, against the aim of about 20 minutes. Later commits change documents, run records
+try and a placement probe, and on 4054175, which holds this record, in 560 s alone,
+against the aim of about 20 minutes. Later commits change documents, run records
 and the held-bit proof's make rule, which CI does not run.
