@@ -53,6 +53,10 @@ comma := ,
 # Four-state run of the RTL for the unknown-output check (checks/checks.mk).
 SIM_XPROP_CMD = poppy sim $(XPROP_FILES) --top xprop_tb --seed 1 --threads 1 --build-threads $(CHECK_THREADS)
 
+# Four-state runs of the reset scenarios on a netlist and on its RTL (checks/checks.mk).
+# The check fills the fields in braces and runs CHECK_THREADS of them at a time.
+SIM_XPROP_NETLIST_CMD = poppy sim {files} --top {top} --seed {seed} -nospecify --threads 1 --build-threads 1 {plusargs}
+
 # Four-state run of the scan capture bench of a netlist (checks/checks.mk). The check
 # fills the fields in braces with its files, top module, seed and plusargs.
 SIM_CAPTURE_CMD = poppy sim {files} --top {top} --seed {seed} -nospecify --threads $(CHECK_THREADS) \
