@@ -123,6 +123,7 @@ SIGNOFF_FLAGS :=
 signoff: all
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks SCAN_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(ROUTED_NETLIST) XPROP_NAME=base
 	$(MAKE) scan-capture CAPTURE_NETLIST=$(ROUTED_NETLIST) CAPTURE_NAME=base
 	$(MAKE) capture-report-base
 	$(MAKE) eq NETLIST=$(ROUTED_NETLIST) EQ_DIR=$(BUILD)/eq-routed

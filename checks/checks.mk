@@ -70,6 +70,37 @@ $(CHECK_DIR)/xprop.txt: $(XPROP_FILES)
 
 xprop: $(CHECK_DIR)/xprop.txt
 
+# The same outputs on a routed netlist with the kit's cell models, in five reset
+# scenarios from power-up, each against a run of the same bench on the RTL. make
+# xprop-netlist XPROP_NETLIST=FILE XPROP_NAME=base|eco|eco2|g900 XPROP_RTL_FILES=...;
+# they default to the routed base and the released RTL.
+XPROP_NETLIST ?= $(ROUTED_NETLIST)
+XPROP_NAME ?= base
+XPROP_RTL_FILES ?= $(RTL_FILES)
+XPROP_SEED ?= 1
+XPROP_TIMEOUT := 600
+XPROP_DIR := $(CHECK_DIR)/xprop-$(XPROP_NAME)
+XPROP_RTL_MODELS := $(filter-out $(MACRO_MODEL),$(sort $(wildcard tb/models/*.v tb/models/*.sv)))
+XPROP_NETLIST_FILES := checks/xprop_netlist.py checks/scan_shift.py checks/xprop/xprop_netlist_tb.sv \
+	$(MACRO_MODEL) $(XPROP_RTL_MODELS)
+
+$(XPROP_DIR)/inputs.sha: FORCE
+	@test -f $(XPROP_NETLIST) || { echo "xprop netlist: cannot run: $(XPROP_NETLIST) not found"; exit 2; }
+	$(call stamp,$@,$(XPROP_NETLIST) $(XPROP_RTL_FILES) $(XPROP_NETLIST_FILES),$(XPROP_NETLIST) $(XPROP_RTL_FILES) \
+		$(XPROP_SEED) $(XPROP_TIMEOUT) $(SIM_XPROP_NETLIST_CMD))
+
+$(XPROP_DIR)/summary.txt: $(XPROP_DIR)/inputs.sha
+	@rm -f $@
+	env FLOW_HOME=$(FLOW_HOME) python3 checks/xprop_netlist.py --netlist $(XPROP_NETLIST) --name $(XPROP_NAME) \
+		--rtl $(XPROP_RTL_FILES) $(addprefix --rtl-model ,$(XPROP_RTL_MODELS)) --macro-model $(MACRO_MODEL) \
+		--build $(XPROP_DIR)/work --seed $(XPROP_SEED) --jobs $(CHECK_THREADS) --timeout $(XPROP_TIMEOUT) \
+		--simulator '$(SIM_XPROP_NETLIST_CMD)' > $(XPROP_DIR)/report.txt || { status=$$?; cat $(XPROP_DIR)/report.txt; exit $$status; }
+	@grep "^xprop netlist:" $(XPROP_DIR)/report.txt > $@
+	@cat $(XPROP_DIR)/report.txt
+
+.PHONY: xprop-netlist
+xprop-netlist: $(XPROP_DIR)/summary.txt
+
 # THRESHOLD VOLTAGE MIX
 # make vt-share VT_DESIGN=FILE takes another DEF or netlist, such as $(PLACED_DEF).
 VT_DESIGN ?= $(ROUTED_DEF)

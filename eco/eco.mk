@@ -79,6 +79,7 @@ eco-checks: $(ECO_ROUTED_DEF) $(ECO_NETLIST)
 	$(MAKE) eq-eco
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_NETLIST)
 	$(MAKE) scan-capture CAPTURE_NETLIST=$(ECO_NETLIST) CAPTURE_NAME=eco
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(ECO_NETLIST) XPROP_NAME=eco
 	$(MAKE) capture-report-eco
 	$(MAKE) vt-share VT_DESIGN=$(ECO_ROUTED_DEF)
 	$(MAKE) hold-share HOLD_DESIGN=$(ECO_ROUTED_DEF) HOLD_PATTERN='$(ECO_HOLD_PATTERN)'

@@ -138,6 +138,7 @@ eco2-checks: $(ECO2_ROUTED_DEF) $(ECO2_NETLIST)
 	$(MAKE) eco2-touch
 	$(MAKE) eco2-eq
 	$(MAKE) eco2-xprop
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(ECO2_NETLIST) XPROP_NAME=eco2 XPROP_RTL_FILES="$(ECO2_RTL_FILES)"
 	$(MAKE) eq-held
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO2_NETLIST)
 	$(MAKE) scan-capture CAPTURE_NETLIST=$(ECO2_NETLIST) CAPTURE_NAME=eco2
