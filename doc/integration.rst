@@ -211,6 +211,13 @@ interface* gives the exact edges, which come to this:
   ``CLASS_EN`` to ``0xF``, which the core sees within three ``clk`` cycles. Traffic
   continues.
 
+At power-up both resets must be asserted once before the first instruction or
+counter read. ``CLASS_EN``, which the picks read, takes its value from the APB reset
+only, and a counter read crosses the APB side's copy of the core reset, which only
+``rst_n`` sets. The four-state check of the routed netlists runs both orders and each
+reset alone from power-up (*Sphene-SCH verification plan*, section Unknown control
+outputs).
+
 A core reset must also reset the operand collectors and the memory and SFU return
 paths, and ``rst_n`` may be released only when no tag or credit return from before
 the reset can still arrive. The window reuses every entry after reset and cannot

@@ -241,6 +241,10 @@ bypassed and the reset ports drive the domains directly.
   ``apb_pslverr`` fall at once. ``CLASS_EN``
   returns to ``0xF`` (``SINGLE_ISSUE`` to 0) and the core sees the new value
   within three ``clk`` cycles. Traffic continues.
+- After power-up the registers of a domain are undefined until its reset. Both
+  resets must be asserted once before the first instruction is offered or the first
+  counter read, because the picks read ``CLASS_EN``, which only the APB reset sets,
+  and a counter read needs the core reset as seen on the APB side.
 - The operand collectors and the memory and SFU pipelines are reset with
   ``rst_n``. ``rst_n`` is released only when no tag or credit return from before
   the reset can still arrive, since the window reuses every entry after reset.

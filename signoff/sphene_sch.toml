@@ -97,6 +97,13 @@ command = "make scan-capture CAPTURE_NETLIST=build/layout/12_finish.v CAPTURE_NA
 says = "scan capture: FAIL"
 needs = ["build/layout/12_finish.v"]
 
+[[fault]]
+name = "dropped_credit_reset"
+build = "python3 tests/faults/drop_reset.py build/layout/12_finish.v"
+command = "make xprop-netlist XPROP_NETLIST=build/layout/12_finish.v XPROP_NAME=base"
+says = "core control unknown: iss1_valid"
+needs = ["build/layout/12_finish.v"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -114,3 +114,10 @@ build = "python3 tests/faults/cross_chains.py build/g900/layout/12_finish.v"
 command = "make scan-capture CAPTURE_NETLIST=build/g900/layout/12_finish.v CAPTURE_NAME=g900"
 says = "scan capture: FAIL"
 needs = ["build/g900/layout/12_finish.v"]
+
+[[fault]]
+name = "dropped_credit_reset"
+build = "python3 tests/faults/drop_reset.py build/g900/layout/12_finish.v"
+command = "make eco2-src xprop-netlist XPROP_NETLIST=build/g900/layout/12_finish.v XPROP_NAME=g900 'XPROP_RTL_FILES=$(ECO2_RTL_FILES)'"
+says = "core control unknown: iss1_valid"
+needs = ["build/g900/layout/12_finish.v"]

@@ -122,6 +122,13 @@ command = "make scan-capture CAPTURE_NETLIST=build/eco/13_eco.v CAPTURE_NAME=eco
 says = "scan capture: FAIL"
 needs = ["build/eco/13_eco.v"]
 
+[[fault]]
+name = "dropped_credit_reset"
+build = "python3 tests/faults/drop_reset.py build/eco/13_eco.v"
+command = "make xprop-netlist XPROP_NETLIST=build/eco/13_eco.v XPROP_NAME=eco"
+says = "core control unknown: iss1_valid"
+needs = ["build/eco/13_eco.v"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -130,3 +130,10 @@ build = "python3 tests/faults/cross_chains.py build/eco2/14_eco2.v"
 command = "make scan-capture CAPTURE_NETLIST=build/eco2/14_eco2.v CAPTURE_NAME=eco2"
 says = "scan capture: FAIL"
 needs = ["build/eco2/14_eco2.v"]
+
+[[fault]]
+name = "dropped_credit_reset"
+build = "python3 tests/faults/drop_reset.py build/eco2/14_eco2.v"
+command = "make eco2-src xprop-netlist XPROP_NETLIST=build/eco2/14_eco2.v XPROP_NAME=eco2 'XPROP_RTL_FILES=$(ECO2_RTL_FILES)'"
+says = "core control unknown: iss1_valid"
+needs = ["build/eco2/14_eco2.v"]
