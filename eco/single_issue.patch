@@ -157,7 +157,7 @@ diff -ruN a/rtl/sphene_sch_apb.sv b/rtl/sphene_sch_apb.sv
 diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
 --- a/tb/sphene_sch_tb.sv
 +++ b/tb/sphene_sch_tb.sv
-@@ -253,6 +253,7 @@
+@@ -266,6 +266,7 @@
    int prog_accept[ProgramSize];  // transfer edge
    int prog_lane[ProgramSize];
    int prog_issue[ProgramSize];  // edge sampled by the collector
@@ -165,7 +165,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
    int prog_entry[ProgramSize];  // entry the bench expects
    int prog_grant[ProgramSize];
    int prog_clear[ProgramSize];
-@@ -294,6 +295,7 @@
+@@ -307,6 +308,7 @@
      prog_accept[index] = -1;
      prog_lane[index] = -1;
      prog_issue[index] = -1;
@@ -173,7 +173,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
      prog_entry[index] = -1;
      prog_grant[index] = -1;
      prog_clear[index] = -1;
-@@ -311,8 +313,10 @@
+@@ -324,8 +326,10 @@
    logic hist_wb_valid[Ring][2];
    logic [5:0] hist_wb_tag[Ring][2];
    logic [3:0] hist_credit[Ring];
@@ -186,15 +186,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
  
    // COLLECTOR SLOTS
    int tag_slot_edge[2][Ring];
-@@ -381,6 +385,7 @@
-   int core_release_edge;  // first edge that samples rst_n high
-   int apb_reset_release_edge;
-   realtime apb_release_time;  // presetn last released
-+  realtime core_release_time;  // rst_n last released
-   bit armed;  // outputs are judged from the first reset on
-   bit drive_on;
-   int next_index;
-@@ -389,16 +394,16 @@
+@@ -404,16 +408,16 @@
    int watchdog_cycles;
  
    // ENABLES SEEN BY THE CORE
@@ -215,22 +207,8 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
      if (enable_pending) enable_extra_unsure |= enable_value ^ enable_new;
      enable_new = value;
      enable_pending = 1'b1;
-@@ -416,13 +421,6 @@
-     return int'($floor(at / period_ns - 1.5 - 0.000001));
-   endfunction
- 
--  function automatic realtime next_pclk_rise(realtime after);
--    realtime rise;
--    rise = pclk_phase;
--    while (rise <= after) rise += 2.0 * PclkHalf;
--    return rise;
--  endfunction
--
-   function automatic logic [137:0] idle_noise();
-     logic [137:0] noise;
-     for (int k = 0; k < 5; k++) noise[k*32+:32] = random32();
-@@ -454,7 +452,7 @@
-       if (!core_in_reset) core_reset_edge = edge_now;
+@@ -473,7 +477,7 @@
+       end
        rst_n = 1'b0;
        if (core_reset_with_apb) begin
 -        if (presetn) announce_enable(4'hf, $realtime, next_pclk_rise($realtime));
@@ -238,15 +216,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
          presetn = 1'b0;
        end
        core_in_reset = 1'b1;
-@@ -465,6 +463,7 @@
-       model_wipe(edge_now);
-     end else if (core_in_reset && edge_now == core_release_edge) begin
-       rst_n = 1'b1;
-+      core_release_time = $realtime;
-       if (core_reset_with_apb) begin
-         presetn = 1'b1;
-         apb_release_time = $realtime;
-@@ -480,7 +479,7 @@
+@@ -500,7 +504,7 @@
        end
      end
      if (apb_reset_request > 0) begin
@@ -255,7 +225,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
        presetn = 1'b0;
        apb_reset_release_edge = edge_now + apb_reset_request;
        apb_reset_request = 0;
-@@ -495,14 +494,18 @@
+@@ -515,14 +519,18 @@
      // enables for this edge
      hist_enable[edge_now%Ring] = enable_value;
      hist_enable_unsure[edge_now%Ring] = enable_extra_unsure;
@@ -276,7 +246,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
        end else begin
          hist_enable_unsure[edge_now%Ring] = enable_extra_unsure | (enable_value ^ enable_new);
        end
-@@ -642,6 +645,7 @@
+@@ -668,6 +676,7 @@
                       edge_now - prog_accept[index]));
      end
      prog_issue[index] = edge_now;
@@ -284,7 +254,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
      issue_count++;
      hist_issue[edge_now%Ring][lane] = index;
      cls = field_class(instr);
-@@ -784,6 +788,33 @@
+@@ -810,6 +819,33 @@
      return -1;
    endfunction
  
@@ -315,10 +285,10 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
 +    mode_last = int'(seen_single);
 +  endfunction
 +
-   function automatic void model_edge(int g);
-     int slot;
-     int issue_slot;
-@@ -801,10 +832,12 @@
+   bit age_sweep;
+   bit age_covered[Depth][Depth];  // older entry, younger entry
+ 
+@@ -830,10 +866,12 @@
      int p;
      int q;
      int cls;
@@ -333,7 +303,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
      logic [3:0] returned;
      bit granted;
      int owner;
-@@ -828,6 +861,8 @@
+@@ -857,6 +895,8 @@
      unknown_pick = pick[0] == -2 || pick[1] == -2;
      enable = hist_enable[slot];
      unsure = hist_enable_unsure[slot];
@@ -342,7 +312,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
  
      // candidates of the cycle ending at g
      candidates = 0;
-@@ -899,6 +934,9 @@
+@@ -928,6 +968,9 @@
        end
        if (pick[1] < pick[0]) fail($sformatf("grant edge %0d: lane 1 carries the older instruction", g));
      end
@@ -352,7 +322,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
  
      // and the picks must be the oldest eligible pair
      if (!any_maybe && !unknown_pick) begin
-@@ -908,18 +946,26 @@
+@@ -937,18 +980,26 @@
          fail($sformatf("grant edge %0d: pick 0 is %s, the oldest eligible is %s", g, describe(pick[0]), describe(expect0)));
        end
        if (pick[0] >= 0) begin
@@ -385,27 +355,27 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
        end
      end
  
-@@ -1084,7 +1130,7 @@
+@@ -1120,7 +1171,7 @@
    int apb_waits;
    int counter_waits_min;
    int counter_waits_max;
 -  logic [3:0] class_en_shadow;
 +  logic [4:0] class_en_shadow;
- 
-   always @(negedge pclk) begin
-     #0.5;
-@@ -1138,8 +1184,8 @@
+   bit apb_on_clk;  // test mode, the APB registers run on clk
+   realtime clk_rise_time;
+   realtime presetn_fall_time;
+@@ -1208,8 +1259,8 @@
      apb_end_edge = edge_now;
      apb_end_time = $realtime;
      if (done && write && !error && address == AddrClassEn) begin
 -      class_en_shadow = wdata[3:0];
--      announce_enable(wdata[3:0], $realtime + PclkHalf, $realtime + PclkHalf);
+-      announce_enable(wdata[3:0], $realtime + apb_half(), $realtime + apb_half());
 +      class_en_shadow = wdata[4:0];
-+      announce_enable(wdata[4:0], $realtime + PclkHalf, $realtime + PclkHalf);
++      announce_enable(wdata[4:0], $realtime + apb_half(), $realtime + apb_half());
      end
-     if (done) @(negedge pclk);
+     if (done) apb_step();
      apb_idle();
-@@ -1238,8 +1284,9 @@
+@@ -1316,8 +1367,9 @@
      end
    endtask
  
@@ -417,7 +387,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
    endtask
  
    // PROGRAMS
-@@ -1419,7 +1466,23 @@
+@@ -1497,7 +1549,23 @@
      return count;
    endfunction
  
@@ -441,7 +411,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
    bit workload_busy;
  
    task automatic run_workload();
-@@ -1427,9 +1490,16 @@
+@@ -1505,9 +1573,16 @@
      int window_start;
      int window_end;
      int count;
@@ -459,7 +429,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
      release_program();
      workload_busy = 1'b1;
      fork
-@@ -1439,15 +1509,31 @@
+@@ -1517,15 +1592,31 @@
        end
        begin
          // APB traffic beside the stream
@@ -494,7 +464,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
      if (prog_accept[program_length-1] < window_end) fail("workload stream ended inside the measurement window");
      count = issues_between(window_start, window_end);
      $display("workload: %0d instructions, %0d issues between edges %0d and %0d", program_length, count, window_start,
-@@ -1455,6 +1541,24 @@
+@@ -1533,6 +1624,24 @@
      $display("FIGURE issues_per_cycle %0.3f", real'(count) / real'(window_end - window_start));
      $display("FIGURE steady_start_ns %0.1f", edge_time_of(window_start));
      $display("FIGURE steady_end_ns %0.1f", edge_time_of(window_end));
@@ -519,7 +489,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
      check_all_counters();
    endtask
  
-@@ -1649,10 +1753,12 @@
+@@ -1727,10 +1836,12 @@
          workload_busy = 1'b0;
        end
        begin
@@ -534,23 +504,10 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
            repeat (random_range(5, 20)) @(posedge pclk);
            write_class_en(4'hf);
          end
-@@ -1875,6 +1981,26 @@
+@@ -2005,6 +2116,13 @@
    endtask
  
    // R4 AND R5: EACH RESET ALONE IN MID-TRAFFIC
-+  // A release at the clk falling edge after a pclk rising edge lets an access set up at the next
-+  // pclk falling edge be sampled at the first pclk rising edge after the release.
-+  task automatic release_after_pclk_rise(bit core);
-+    @(posedge pclk);
-+    if (core) begin
-+      core_release_edge = edge_now;
-+      while (core_in_reset) @(posedge clk);
-+    end else begin
-+      apb_reset_release_edge = edge_now;
-+      while (presetn !== 1'b1) @(posedge clk);
-+    end
-+  endtask
-+
 +  function automatic void check_first_cycle(string name, realtime release_time);
 +    $display("resets: access set up %0.2f ns after %s reset ended", apb_setup_time - release_time, name);
 +    if (apb_setup_time <= release_time || apb_setup_time - release_time >= PclkHalf) begin
@@ -561,7 +518,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
    task automatic run_resets();
      logic [31:0] rdata;
      bit error;
-@@ -1885,12 +2011,15 @@
+@@ -2015,12 +2133,15 @@
      int refill_first;
      int refill_start;
      int refilled;
@@ -578,7 +535,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
      repeat (60) @(posedge clk);
  
      // core reset asserts while a counter read waits for its snapshot
-@@ -1909,8 +2038,8 @@
+@@ -2039,8 +2160,8 @@
      if (!core_in_reset) fail("core reset ended before the accesses made during it");
  
      // during core reset: CLASS_EN works, counters fail
@@ -589,7 +546,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
      for (int k = 0; k < Counters; k += 4) begin
        apb_access(1'b0, AddrCounters + 12'(4 * k), 32'h0, 40, rdata, error, done);
        if (!done || !error) fail($sformatf("a read of %s during core reset did not end with pslverr", counter_name(k)));
-@@ -1928,6 +2057,7 @@
+@@ -2058,6 +2179,7 @@
      // the held lane transfers at the first edge that ready allows
      while (core_in_reset) @(posedge clk);
      release_edge = core_release_edge;
@@ -597,7 +554,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
      apb_access(1'b0, AddrCounters + 12'(4 * ClassFma), 32'h0, 40, rdata, error, done);
      if (!done) fail("a counter read right after core reset never completes");
      $display("resets: counter read right after core reset %s, data %0d", error ? "failed" : "completed", rdata);
-@@ -1944,11 +2074,19 @@
+@@ -2074,11 +2196,19 @@
      end
      check_counter(CountIssue + ClassSfu, value);
      if (value != 0) fail("SFU issued after core reset while CLASS_EN held it off");
@@ -619,7 +576,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
      transfers_before = transfer_count;
      fork
        begin
-@@ -1957,13 +2095,21 @@
+@@ -2087,13 +2217,21 @@
        end
        begin
          wait (apb_psel === 1'b1);
@@ -645,7 +602,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
      check_counter(CountIssue + ClassInt, value);
      if (value == 0) fail("ISSUE_INT cleared by APB reset");
      write_class_en(4'hf);
-@@ -1972,14 +2118,55 @@
+@@ -2102,14 +2240,55 @@
  
      // core resets in a dense stream, each while picks are on their way to the issue lanes
      start_program();
@@ -703,7 +660,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
      wait_program_done();
  
      // Credits in use when core reset comes are restored, and their returns never arrive, so
-@@ -2024,16 +2211,30 @@
+@@ -2444,16 +2623,30 @@
      apb_expect(1'b0, AddrClassEn, 32'h0, 1'b0, 32'hf);
      for (int k = 0; k < Counters; k++) check_counter(k, value);
      apb_expect(1'b1, AddrClassEn, 32'hffff_fff6, 1'b0, 32'h0);
@@ -738,7 +695,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
  
      // unmapped addresses, some of them CLASS_EN or a counter with a high bit set
      unmapped = '{12'h004, 12'h008, 12'h0fc, 12'h124, 12'h128, 12'h1fc, 12'h200, 12'h400, 12'h800, 12'h904, 12'ha00,
-@@ -2042,7 +2243,8 @@
+@@ -2462,7 +2655,8 @@
        apb_expect(1'b0, unmapped[n], 32'h0, 1'b1, 32'h0);
        apb_expect(1'b1, unmapped[n], 32'h0, 1'b1, 32'h0);
      end
@@ -748,7 +705,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
  
      // classes switched off while their instructions wait
      start_program();
-@@ -2061,7 +2263,7 @@
+@@ -2481,7 +2675,7 @@
          check_counter(CountIssue + ClassSfu, value);
          write_class_en(4'hf);
          repeat (100) @(posedge clk);
@@ -757,7 +714,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
          for (int k = 0; k < Counters; k++) check_counter(k, value);
          apb_expect(1'b1, 12'h400, 32'h0, 1'b1, 32'h0);
          write_class_en(4'hf);
-@@ -2180,6 +2382,11 @@
+@@ -2654,6 +2848,11 @@
    // RUN CONTROL
    task automatic finish_run();
      $display("scoreboard: %0d edges modelled, %0d picks checked", model_edges, picks_checked);
@@ -769,15 +726,17 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
      if (failures > 0) begin
        $display("%0d checks failed", failures);
        $display("BENCH FAIL");
-@@ -2400,14 +2607,15 @@
+@@ -2876,7 +3075,7 @@
      noise_quiet_until = 0;
      counter_waits_min = Never;
      counter_waits_max = 0;
 -    class_en_shadow = 4'hf;
 +    class_en_shadow = 5'h0f;
      apb_armed = 1'b0;
-     apb_release_time = 0;
-+    core_release_time = 0;
+     apb_on_clk = 1'b0;
+     clk_rise_time = 0;
+@@ -2886,9 +3085,9 @@
+     core_release_time = 0;
      apb_setup_time = 0;
      workload_busy = 1'b0;
 -    enable_value = 4'hf;
@@ -789,7 +748,7 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
      enable_pending = 1'b0;
      enable_unsure_time = 0;
      enable_change_time = 0;
-@@ -2419,6 +2627,10 @@
+@@ -2900,6 +3099,10 @@
      skip_to = Never;
      model_edges = 0;
      picks_checked = 0;
@@ -797,9 +756,9 @@ diff -ruN a/tb/sphene_sch_tb.sv b/tb/sphene_sch_tb.sv
 +    mode_last = -1;
 +    foreach (mode_switches[k]) mode_switches[k] = 0;
 +    single_held_edges = 0;
+     age_sweep = 1'b0;
      window_count = 0;
      for (int c = 0; c < 4; c++) begin
-       pending_peak[c] = 0;
 diff -ruN a/tests/test_model.py b/tests/test_model.py
 --- a/tests/test_model.py
 +++ b/tests/test_model.py

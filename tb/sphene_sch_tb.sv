@@ -33,12 +33,25 @@ module sphene_sch_tb;
   string test_name;
   logic clk;
   logic pclk;
+  bit clocks_held;  // both clocks parked low on their own grid
+  int clk_skipped;  // clk cycles left out while parked
 
   initial begin
+    int ticks;
     clk = 1'b0;
+    ticks = 0;
     period_ns = 1.25;
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      ticks++;
+      if (clk) begin
+        clk = 1'b0;
+      end else if (ticks % 2 == 1) begin
+        if (clocks_held) clk_skipped++;
+        else clk = 1'b1;
+      end
+    end
   end
 
   // The phase keeps pclk edges clear of clk edges and changes with the seed.
@@ -49,7 +62,7 @@ module sphene_sch_tb;
     pclk_phase = 3.3 + 0.11 * ((seed < 0 ? -seed : seed) % 9);
     #(pclk_phase);
     forever begin
-      pclk = 1'b1;
+      if (!clocks_held) pclk = 1'b1;
       #(PclkHalf);
       pclk = 1'b0;
       #(PclkHalf);
@@ -381,6 +394,8 @@ module sphene_sch_tb;
   int core_release_edge;  // first edge that samples rst_n high
   int apb_reset_release_edge;
   realtime apb_release_time;  // presetn last released
+  realtime core_reset_time;  // rst_n last asserted
+  realtime core_release_time;  // rst_n last released
   bit armed;  // outputs are judged from the first reset on
   bit drive_on;
   int next_index;
@@ -407,13 +422,14 @@ module sphene_sch_tb;
     enable_edges_after = 0;
   endfunction
 
+  // Cycles skipped while the clocks were parked shift every later edge.
   function automatic realtime edge_time_of(int at_edge);
-    return period_ns / 2.0 + at_edge * period_ns;
+    return period_ns / 2.0 + (at_edge + clk_skipped) * period_ns;
   endfunction
 
   // Rising edge n of clk falls at (n + 1.5) periods, as the monitor counts them.
   function automatic int last_edge_before(realtime at);
-    return int'($floor(at / period_ns - 1.5 - 0.000001));
+    return int'($floor(at / period_ns - 1.5 - 0.000001)) - clk_skipped;
   endfunction
 
   function automatic realtime next_pclk_rise(realtime after);
@@ -451,7 +467,10 @@ module sphene_sch_tb;
 
     // resets
     if (core_reset_request > 0) begin
-      if (!core_in_reset) core_reset_edge = edge_now;
+      if (!core_in_reset) begin
+        core_reset_edge = edge_now;
+        core_reset_time = $realtime;
+      end
       rst_n = 1'b0;
       if (core_reset_with_apb) begin
         if (presetn) announce_enable(4'hf, $realtime, next_pclk_rise($realtime));
@@ -465,6 +484,7 @@ module sphene_sch_tb;
       model_wipe(edge_now);
     end else if (core_in_reset && edge_now == core_release_edge) begin
       rst_n = 1'b1;
+      core_release_time = $realtime;
       if (core_reset_with_apb) begin
         presetn = 1'b1;
         apb_release_time = $realtime;
@@ -578,13 +598,19 @@ module sphene_sch_tb;
   end
 
   // OUTPUT CHECKS OF EVERY CYCLE
+  // Test mode bypasses the reset synchronizers, so the first edge that samples rst_n high
+  // already loads the ready flags.
+  function automatic int release_edges();
+    return test_mode === 1'b1 ? 0 : 2;
+  endfunction
+
   function automatic void check_outputs(bit at_reset_edge);
     if ($isunknown({dec0_ready, dec1_ready, iss0_valid, iss1_valid})) fail("control output unknown after reset");
     if (dec1_ready === 1'b1 && dec0_ready !== 1'b1) fail("dec1_ready without dec0_ready");
     if (iss1_valid === 1'b1 && iss0_valid !== 1'b1) fail("iss1_valid without iss0_valid");
 
-    // ready and valid stay low through reset and two edges after it
-    if (core_in_reset || edge_now <= core_release_edge + 2) begin
+    // ready and valid stay low through reset and two edges after it, or none in test mode
+    if (core_in_reset || edge_now <= core_release_edge + release_edges()) begin
       if (dec0_ready !== 1'b0 || dec1_ready !== 1'b0) fail("dec*_ready high during core reset or before the third edge after it");
       if (iss0_valid !== 1'b0 || iss1_valid !== 1'b0) fail("iss*_valid high during core reset or before the third edge after it");
     end
@@ -766,7 +792,7 @@ module sphene_sch_tb;
 
   // The ready flags are loaded from the free entries at the third edge that samples rst_n high.
   function automatic void model_release(int at_edge);
-    skip_to = at_edge + 1;
+    skip_to = at_edge + release_edges() - 1;
     for (int k = 0; k < Counters; k++) begin
       for (int g = skip_from; g <= skip_to; g++) hist_counter[(g+Ring)%Ring][k] = 0;
     end
@@ -783,6 +809,9 @@ module sphene_sch_tb;
     end
     return -1;
   endfunction
+
+  bit age_sweep;
+  bit age_covered[Depth][Depth];  // older entry, younger entry
 
   function automatic void model_edge(int g);
     int slot;
@@ -921,6 +950,13 @@ module sphene_sch_tb;
                          describe(expect1)));
         end
       end
+    end
+
+    // Pick 0 and the next oldest eligible entry: the pair whose order alone decided the pick.
+    if (age_sweep && !any_maybe && !unknown_pick && pick[0] >= 0) begin
+      q = -1;
+      for (int k = 0; k < candidates && q < 0; k++) if (eligible[k] && candidate[k] != pick[0]) q = candidate[k];
+      if (q >= 0) age_covered[prog_entry[pick[0]]][prog_entry[q]] = 1'b1;
     end
 
     // counters
@@ -1085,11 +1121,19 @@ module sphene_sch_tb;
   int counter_waits_min;
   int counter_waits_max;
   logic [3:0] class_en_shadow;
+  bit apb_on_clk;  // test mode, the APB registers run on clk
+  realtime clk_rise_time;
+  realtime presetn_fall_time;
 
   always @(negedge pclk) begin
     #0.5;
     if (presetn === 1'b0) apb_armed = 1'b1;
-    if (apb_armed) check_apb_outputs();
+    if (apb_armed && !apb_on_clk) check_apb_outputs();
+  end
+
+  always @(negedge clk) begin
+    #0.1;
+    if (apb_armed && apb_on_clk) check_apb_outputs();
   end
 
   function automatic void check_apb_outputs();
@@ -1100,6 +1144,26 @@ module sphene_sch_tb;
       fail($sformatf("apb_prdata %h or apb_pslverr %b outside a completing access", apb_prdata, apb_pslverr));
     end
     if (apb_pready === 1'b1 && apb_pwrite && apb_prdata !== 32'h0) fail("apb_prdata not zero while a write completes");
+    if (apb_pslverr === 1'b1 && apb_prdata !== 32'h0) fail($sformatf("apb_prdata %h while a failed access completes", apb_prdata));
+  endfunction
+
+  // In test mode every APB output changes at a rising edge of clk, or at once when presetn falls.
+  always @(posedge clk) clk_rise_time = $realtime;
+  always @(negedge presetn) presetn_fall_time = $realtime;
+
+  always @(apb_pready or apb_pslverr or apb_prdata) begin
+    if (apb_armed && apb_on_clk && $realtime - clk_rise_time > 0.0005 && $realtime - presetn_fall_time > 0.0005) begin
+      fail($sformatf("APB outputs changed %0.3f ns after a rising edge of clk in test mode", $realtime - clk_rise_time));
+    end
+  end
+
+  task automatic apb_step();
+    if (apb_on_clk) @(negedge clk);
+    else @(negedge pclk);
+  endtask
+
+  function automatic realtime apb_half();
+    return apb_on_clk ? period_ns / 2.0 : PclkHalf;
   endfunction
 
   // Address and data change while psel is low, so a decoder that ignores psel is seen.
@@ -1113,7 +1177,13 @@ module sphene_sch_tb;
 
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, int limit, output logic [31:0] rdata,
                             output bit error, output bit done);
-    @(negedge pclk);
+    apb_step();
+    apb_transfer(write, address, wdata, limit, rdata, error, done);
+  endtask
+
+  // The setup phase starts at once, on a falling edge of the APB clock.
+  task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] wdata, int limit, output logic [31:0] rdata,
+                              output bit error, output bit done);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -1121,7 +1191,7 @@ module sphene_sch_tb;
     apb_pwdata = write ? wdata : random32();
     apb_setup_edge = edge_now;
     apb_setup_time = $realtime;
-    @(negedge pclk);
+    apb_step();
     apb_penable = 1'b1;
     apb_waits = 0;
     done = 1'b0;
@@ -1130,7 +1200,7 @@ module sphene_sch_tb;
         done = 1'b1;
         break;
       end
-      @(negedge pclk);
+      apb_step();
       apb_waits++;
     end
     rdata = apb_prdata;
@@ -1139,9 +1209,9 @@ module sphene_sch_tb;
     apb_end_time = $realtime;
     if (done && write && !error && address == AddrClassEn) begin
       class_en_shadow = wdata[3:0];
-      announce_enable(wdata[3:0], $realtime + PclkHalf, $realtime + PclkHalf);
+      announce_enable(wdata[3:0], $realtime + apb_half(), $realtime + apb_half());
     end
-    if (done) @(negedge pclk);
+    if (done) apb_step();
     apb_idle();
   endtask
 
@@ -1156,7 +1226,7 @@ module sphene_sch_tb;
       fail($sformatf("APB %s of %h never completes", write ? "write" : "read", address));
     end else begin
       // the APB reset synchronizer holds an access that starts as presetn rises
-      if (apb_waits > (apb_setup_time < apb_release_time + 4 * 2.0 * PclkHalf ? 3 : 0)) begin
+      if (apb_waits > (!apb_on_clk && apb_setup_time < apb_release_time + 4 * 2.0 * PclkHalf ? 3 : 0)) begin
         fail($sformatf("APB access to %h took %0d wait cycles, none expected", address, apb_waits));
       end
       if (error != expect_error) fail($sformatf("APB %s of %h: pslverr %b, expected %b", write ? "write" : "read",
@@ -1186,9 +1256,6 @@ module sphene_sch_tb;
     bit done;
     int first;
     int last;
-    int latest;
-    int unsigned low;
-    int unsigned high;
     apb_access(1'b0, AddrCounters + 12'(4 * k), 32'h0, 40, rdata, error, done);
     value = rdata;
     if (!done) begin
@@ -1208,27 +1275,38 @@ module sphene_sch_tb;
     first = apb_setup_edge - 4;
     last = apb_end_edge;
     while (edge_now <= last + 5) @(posedge clk);
+    if (first <= skip_to && apb_setup_edge > skip_to) first = skip_to + 1;
     if (first <= skip_to && last >= skip_from) begin
       fail($sformatf("read of %s overlaps a core reset and cannot be compared", counter_name(k)));
       return;
     end
+    compare_counter(k, rdata, first, snapshot_latest());
+  endtask
 
-    // The snapshot must be settled before a two-stage pclk synchronizer can pass its acknowledge
-    // to the register that drives apb_prdata, so it is taken ahead of the pclk edge three cycles
-    // before the completing edge. The count is that of the last clk edge before it.
+  // The snapshot must be settled before a two-stage synchronizer on the APB clock can pass its
+  // acknowledge to the register that drives apb_prdata, so it is taken ahead of the APB clock
+  // edge three cycles before the completing edge. The count is that of the last clk edge before it.
+  function automatic int snapshot_latest();
+    int latest;
+    if (apb_on_clk) return apb_end_edge - 3;
     latest = last_edge_before(apb_end_time + PclkHalf - 3 * 2.0 * PclkHalf);
-    if (latest > last) latest = last;
+    return latest > apb_end_edge ? apb_end_edge : latest;
+  endfunction
+
+  function automatic void compare_counter(int k, int unsigned value, int first, int latest);
+    int unsigned low;
+    int unsigned high;
     low = hist_counter[first%Ring][k];
     high = low;
     for (int g = first; g <= latest; g++) begin
       if (hist_counter[g%Ring][k] < low) low = hist_counter[g%Ring][k];
       if (hist_counter[g%Ring][k] > high) high = hist_counter[g%Ring][k];
     end
-    if (rdata < low || rdata > high) begin
-      fail($sformatf("%s reads %0d, the bench counts %0d to %0d from the setup phase to edge %0d", counter_name(k), rdata,
-                     low, high, latest));
+    if (value < low || value > high) begin
+      fail($sformatf("%s reads %0d, the bench counts %0d to %0d from edge %0d to edge %0d", counter_name(k), value, low,
+                     high, first, latest));
     end
-  endtask
+  endfunction
 
   task automatic check_all_counters();
     int unsigned value;
@@ -1872,6 +1950,58 @@ module sphene_sch_tb;
     if (lane1_transfers != 0) fail($sformatf("%0d pairs transferred with no even entry free", lane1_transfers));
     if (lone_transfers * 10 < (first_tag - stream_start) * 9) fail("fewer than one transfer a cycle into odd entries");
     if (late_edges < 20 || late_pairs * 10 < late_edges * 8) fail("transfers did not return to two a cycle");
+    run_age_order();
+  endtask
+
+  // AGE ORDER OF EVERY ENTRY PAIR
+  // One round for each entry. The window fills in pairs from entry 0 up with a chain of FMA
+  // instructions of one warp, except that a load takes the round's entry. Its tag frees that
+  // entry for a lone FMA probe, the youngest instruction of the round. Eight FMA instructions
+  // whose credits come back late hold the class meanwhile. Once the credits return, the chain
+  // leaves one instruction a cycle, each picked with only the probe eligible beside it, so every
+  // other entry is seen older than the round's entry with nothing else in the contention.
+  localparam int SinkDelay = 48;
+
+  task automatic run_age_order();
+    int round_end[Depth];
+    int chain;
+    int missing;
+    start_program();
+    for (int b = 0; b < Depth; b++) begin
+      for (int n = 0; n < ClassCredits; n++) begin
+        add(ClassFma, 1, 1'b1, 100 + n, 3'b000, 0, 0, 0, 8 + n, n == 0 ? 1 : 0, 1'b0, 0, SinkDelay);
+      end
+      chain = -1;
+      for (int e = 0; e < Depth; e++) begin
+        if (e == b) begin
+          add(ClassMem, 1, 1'b1, 120, 3'b000, 0, 0, 0, 1, e == 0 ? 8 : 0, 1'b0, b / 2 > 19 ? 2 : 21 - b / 2, 1);
+        end else begin
+          add(ClassFma, 1, 1'b1, 10 + e, chain < 0 ? 3'b000 : 3'b001, chain, 0, 0, 0, e == 0 ? 8 : 0, 1'b0, 0, 1);
+          chain = 10 + e;
+        end
+      end
+      add(ClassFma, 1, 1'b1, 130, 3'b000, 0, 0, 0, 2, 0, 1'b1, 0, 1);
+      round_end[b] = program_length;
+    end
+    drive_limit = 0;
+    release_program();
+
+    foreach (age_covered[older, younger]) age_covered[older][younger] = 1'b0;
+    age_sweep = 1'b1;
+    for (int b = 0; b < Depth; b++) begin
+      drive_limit = round_end[b];
+      while (next_index < drive_limit || in_flight() > 0) @(posedge clk);
+      while (edge_now <= last_slot_edge + 4) @(posedge clk);
+    end
+    age_sweep = 1'b0;
+    drive_limit = Never;
+    wait_program_done();
+
+    missing = 0;
+    foreach (age_covered[older, younger]) if (older != younger && !age_covered[older][younger]) missing++;
+    $display("age: %0d of %0d ordered entry pairs picked with only the younger one eligible beside the older",
+             Depth * (Depth - 1) - missing, Depth * (Depth - 1));
+    if (missing > 0) fail($sformatf("age rounds left %0d ordered entry pairs undecided", missing));
   endtask
 
   // R4 AND R5: EACH RESET ALONE IN MID-TRAFFIC
@@ -2011,6 +2141,296 @@ module sphene_sch_tb;
                        refilled, cls, ClassCredits));
       end
     end
+
+    run_reset_edges();
+    run_test_mode();
+  endtask
+
+  // RESET EDGES
+  // A release at the clk falling edge after a pclk rising edge lets an access set up at the next
+  // pclk falling edge be sampled at the first pclk rising edge after the release.
+  task automatic release_after_pclk_rise(bit core);
+    @(posedge pclk);
+    if (core) begin
+      core_release_edge = edge_now;
+      while (core_in_reset) @(posedge clk);
+    end else begin
+      apb_reset_release_edge = edge_now;
+      while (presetn !== 1'b1) @(posedge clk);
+    end
+  endtask
+
+  // Each core reset flushes the held FMA instruction, and the next one takes its place.
+  task automatic hold_next(inout int held);
+    held++;
+    drive_limit = held + 1;
+  endtask
+
+  task automatic wait_held(int held);
+    while (prog_accept[held] < 0 || edge_now < prog_accept[held] + 8) @(posedge clk);
+  endtask
+
+  task automatic core_reset_on();
+    core_reset_request = Never;
+    while (!core_in_reset) @(posedge clk);
+  endtask
+
+  localparam int SweepSteps = 36;
+
+  task automatic run_reset_edges();
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    int held;
+    int refused;
+    int in_cycle;
+    int completed;
+    int unsigned value;
+    realtime start_edge;
+    realtime ready_edge;
+    realtime completing_edge;
+
+    // FMA instructions held one at a time, so IDLE_CYCLES counts in every cycle
+    start_program();
+    for (int n = 0; n < SweepSteps + 8; n++) begin
+      add(ClassFma, 1, 1'b1, 10 + n, 3'b000, 0, 0, 0, n % 16, n == 0 ? 60 : 0, 1'b1, 0, 2);
+    end
+    held = 0;
+    drive_limit = 1;
+    release_program();
+    write_class_en(4'he);
+
+    // counter reads set up at the first, second and third pclk edge after rst_n rises
+    for (int start = 1; start <= 3; start++) begin
+      wait_held(held);
+      core_reset_on();
+      hold_next(held);
+      repeat (6) @(posedge clk);
+      release_after_pclk_rise(1'b1);
+      repeat (start - 1) @(negedge pclk);
+      if (start < 3) begin
+        apb_access(1'b0, AddrCounters + 12'(4 * CountIdle), 32'h0, 10, rdata, error, done);
+        if (!done || !error || apb_waits != 0 || rdata !== 32'h0) begin
+          fail($sformatf("counter read set up at pclk edge %0d after rst_n rose: done %b, pslverr %b, %0d waits, data %h",
+                         start, done, error, apb_waits, rdata));
+        end
+      end else begin
+        check_counter(CountIdle, value);
+        $display("resets: read set up at the third pclk edge after rst_n rose gives IDLE_CYCLES %0d", value);
+      end
+      start_edge = next_pclk_rise(core_release_time) + (start - 1) * 2.0 * PclkHalf;
+      if (apb_setup_time + PclkHalf - start_edge > 0.01 || start_edge - apb_setup_time - PclkHalf > 0.01) begin
+        fail($sformatf("read meant for pclk edge %0d after rst_n rose was set up %0.2f ns after it", start,
+                       apb_setup_time - core_release_time));
+      end
+    end
+
+    // Core reset asserting at every clk step across a counter read. A read whose apb_pready
+    // was raised before the reset asserted completes normally, the others end with pslverr.
+    refused = 0;
+    in_cycle = 0;
+    completed = 0;
+    for (int step = 0; step < SweepSteps; step++) begin
+      wait_held(held);
+      fork
+        apb_access(1'b0, AddrCounters + 12'(4 * CountIdle), 32'h0, 12, rdata, error, done);
+        begin
+          wait (apb_psel === 1'b1);
+          @(posedge pclk);
+          repeat (step) @(posedge clk);
+          core_reset_request = Never;
+        end
+      join
+      while (!core_in_reset) @(posedge clk);
+      ready_edge = apb_end_time - PclkHalf;
+      completing_edge = apb_end_time + PclkHalf;
+      if (trace) begin
+        $display("trace sweep %0d: reset %0.3f ns after setup, completing edge %0.3f, pslverr %b, data %0d", step,
+                 core_reset_time - apb_setup_time - PclkHalf, completing_edge - apb_setup_time - PclkHalf, error, rdata);
+      end
+      if (!done) begin
+        fail($sformatf("counter read with core reset %0d clk edges into it never completes", step));
+      end else if (error) begin
+        refused++;
+        if (core_reset_time > ready_edge) fail("counter read ended with pslverr though core reset asserted after apb_pready rose");
+        if (rdata !== 32'h0) fail($sformatf("counter read ended with pslverr and data %h", rdata));
+      end else begin
+        if (core_reset_time < ready_edge) begin
+          fail($sformatf("counter read completed normally though core reset asserted %0.3f ns before apb_pready rose",
+                         ready_edge - core_reset_time));
+        end
+        if (core_reset_time < completing_edge) in_cycle++;
+        else completed++;
+        compare_counter(CountIdle, rdata, apb_setup_edge - 4, snapshot_latest());
+      end
+      hold_next(held);
+      repeat (4) @(posedge clk);
+      core_release_edge = edge_now;
+      while (core_in_reset) @(posedge clk);
+      repeat (3) @(posedge pclk);
+    end
+    $display("resets: core reset swept across a counter read, %0d reads refused, %0d completed after it and %0d before it",
+             refused, in_cycle, completed);
+    if (refused < 20 || in_cycle < 4 || completed < 2) fail("core reset sweep did not span the counter read");
+
+    // APB reset falling while a read of CLASS_EN completes clears the outputs at once
+    wait_held(held);
+    apb_step();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = AddrClassEn;
+    apb_step();
+    apb_penable = 1'b1;
+    if (apb_pready !== 1'b1 || apb_prdata !== 32'(class_en_shadow)) begin
+      fail($sformatf("read of CLASS_EN: apb_pready %b, data %h in the first access-phase cycle", apb_pready, apb_prdata));
+    end
+    apb_reset_request = Never;
+    @(negedge presetn);
+    #0.001;
+    if ({apb_pready, apb_pslverr, apb_prdata} !== '0) begin
+      fail($sformatf("apb_pready %b, apb_pslverr %b, apb_prdata %h just after presetn fell", apb_pready, apb_pslverr,
+                     apb_prdata));
+    end
+    apb_idle();
+
+    // an access held across the release of presetn starts at the third pclk edge after it
+    // and, as a CLASS_EN access, completes at the fourth
+    fork
+      apb_access(1'b1, AddrClassEn, 32'h0000_000e, 20, rdata, error, done);
+      begin
+        repeat (20) @(posedge clk);
+        release_after_pclk_rise(1'b0);
+      end
+    join
+    completing_edge = next_pclk_rise(apb_release_time) + 3 * 2.0 * PclkHalf;
+    $display("resets: access held across the release of presetn completed %0.2f ns after it", apb_end_time + PclkHalf
+             - apb_release_time);
+    if (!done || error) begin
+      fail("write of CLASS_EN held across the release of presetn did not complete");
+    end else if (apb_end_time + PclkHalf - completing_edge > 0.01 || completing_edge - apb_end_time - PclkHalf > 0.01) begin
+      fail($sformatf("access held across the release of presetn completed %0.2f ns after the fourth pclk edge",
+                     apb_end_time + PclkHalf - completing_edge));
+    end
+    apb_expect(1'b0, AddrClassEn, 32'h0, 1'b0, 32'he);
+
+    write_class_en(4'hf);
+    drive_limit = Never;
+    wait_program_done();
+  endtask
+
+  // TEST MODE
+  // The APB clock select has no glitch protection, so both clocks are parked low around a
+  // change of test_mode.
+  task automatic set_test_mode(bit value);
+    clocks_held = 1'b1;
+    #(2.0 * PclkHalf + period_ns);
+    if (clk !== 1'b0 || pclk !== 1'b0) fail("clocks not parked low before test_mode changed");
+    test_mode = value;
+    #(period_ns);
+    apb_on_clk = value;
+    clocks_held = 1'b0;
+    @(posedge clk);
+  endtask
+
+  task automatic run_test_mode();
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    int dual_run;
+    int reset_edge;
+    int first_after;
+    int unsigned value;
+    start_program();
+    gen_workload(1500);
+    release_program();
+    repeat (100) @(posedge clk);
+    set_test_mode(1'b1);
+    counter_waits_min = Never;
+    counter_waits_max = 0;
+
+    // APB on clk beside the stream
+    apb_expect(1'b0, AddrClassEn, 32'h0, 1'b0, 32'hf);
+    write_class_en(4'hf);
+    apb_expect(1'b1, 12'h400, 32'h0, 1'b1, 32'h0);
+    apb_expect(1'b0, 12'h124, 32'h0, 1'b1, 32'h0);
+    check_counter(CountIssue + ClassInt, value);
+    check_counter(CountDual, value);
+
+    // Core reset over exactly one clk edge while both lanes issue. Without synchronizers the
+    // first edge that samples rst_n high loads the ready flags, and a counter read set up at
+    // that edge completes.
+    dual_run = 0;
+    while (dual_run < 8) begin
+      @(negedge clk);
+      dual_run = iss0_valid === 1'b1 && iss1_valid === 1'b1 ? dual_run + 1 : 0;
+    end
+    @(posedge clk);
+    core_reset_request = 1;
+    @(negedge clk);
+    check_counter(CountIssue + ClassFma, value);
+    reset_edge = core_reset_edge;
+    $display("test mode: read set up %0.2f ns after rst_n rose gives ISSUE_FMA %0d", apb_setup_time - core_release_time,
+             value);
+    if (core_release_edge != reset_edge + 1) fail("core reset in test mode did not span exactly one clk edge");
+    if (apb_setup_time - core_release_time > 0.01 || core_release_time - apb_setup_time > 0.01) begin
+      fail("counter read in test mode not set up as rst_n rose");
+    end
+    first_after = Never;
+    for (int k = 0; k < program_length; k++) begin
+      if (prog_accept[k] >= reset_edge && prog_accept[k] < first_after) first_after = prog_accept[k];
+    end
+    if (first_after != reset_edge + 2) begin
+      fail($sformatf("first transfer after a core reset in test mode at edge %0d, rst_n first sampled high at %0d",
+                     first_after, reset_edge + 1));
+    end
+
+    // every counter equals the bench's own count from the reset on
+    wait_program_done();
+    for (int k = 0; k < Counters; k++) begin
+      check_counter(k, value);
+      $display("test mode: %s = %0d", counter_name(k), value);
+      if (value != counter[k]) fail($sformatf("%s reads %0d after the stream, the bench counts %0d", counter_name(k), value,
+                                              counter[k]));
+    end
+
+    // APB reset: the outputs fall at once, and an access set up as presetn rises completes at the next edge
+    write_class_en(4'h5);
+    apb_step();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = AddrClassEn;
+    apb_step();
+    apb_penable = 1'b1;
+    if (apb_pready !== 1'b1 || apb_prdata !== 32'h5) begin
+      fail($sformatf("read of CLASS_EN in test mode: apb_pready %b, data %h in the first access-phase cycle", apb_pready,
+                     apb_prdata));
+    end
+    #0.2;
+    announce_enable(4'hf, $realtime, $realtime);
+    presetn = 1'b0;
+    #0.001;
+    if ({apb_pready, apb_pslverr, apb_prdata} !== '0) begin
+      fail($sformatf("apb_pready %b, apb_pslverr %b, apb_prdata %h just after presetn fell in test mode", apb_pready,
+                     apb_pslverr, apb_prdata));
+    end
+    apb_idle();
+    repeat (6) apb_step();
+    #0.2;
+    presetn = 1'b1;
+    apb_release_time = $realtime;
+    apb_transfer(1'b0, AddrClassEn, 32'h0, 4, rdata, error, done);
+    if (!done || error || apb_waits != 0 || rdata !== 32'hf) begin
+      fail($sformatf("read of CLASS_EN set up as presetn rose in test mode: done %b, pslverr %b, %0d waits, data %h", done,
+                     error, apb_waits, rdata));
+    end
+
+    $display("test mode: counter reads took %0d to %0d wait cycles", counter_waits_min, counter_waits_max);
+
+    set_test_mode(1'b0);
+    apb_expect(1'b0, AddrClassEn, 32'h0, 1'b0, 32'hf);
+    check_all_counters();
   endtask
 
   // APB MAP
@@ -2081,6 +2501,15 @@ module sphene_sch_tb;
     check_counter(CountOccupancy, value);
     if (value != held) fail($sformatf("OCCUPANCY reads %0d with %0d entries held", value, held));
     check_counter(CountIdle, value);
+
+    // the held entries keep IDLE_CYCLES counting past bit 16
+    watchdog_cycles = Never;
+    while (counter[CountIdle] < 32'h1_0000 + 64) @(posedge clk);
+    last_progress_edge = edge_now;
+    watchdog_cycles = 2000;
+    check_counter(CountIdle, value);
+    $display("apb: IDLE_CYCLES reads %0d after the long stretch", value);
+    if (value <= 32'h1_0000) fail($sformatf("IDLE_CYCLES reads %0d, not past 65536", value));
     write_class_en(4'hf);
     wait_program_done();
     check_all_counters();
@@ -2175,6 +2604,51 @@ module sphene_sch_tb;
     end
     repeat (12) @(posedge clk);
     check_all_counters();
+
+    for (int port = 0; port < 2; port++) begin
+      for (int first = 0; first < Depth; first += 8) run_stray_tags(port, first);
+    end
+  endtask
+
+  // STRAY TAGS AT EVERY ENTRY
+  // Eight tag waiters of one port wait at entries first to first + 7 in a window filled up with
+  // held FMA instructions. Each gets its tag on the other port and, below entry 32, its tag plus
+  // 32 on its own port. Both must be ignored: an entry cleared by one of them frees early, which
+  // the ready flags of the full window show.
+  task automatic run_stray_tags(int port, int first);
+    int waiter[8];
+    int strays;
+    int unsigned ignored;
+    start_program();
+    for (int e = 0; e < Depth; e++) begin
+      if (e >= first && e < first + 8) begin
+        waiter[e-first] = program_length;
+        add(port == PortMem ? ClassMem : ClassSfu, 1, 1'b1, 100 + e, 3'b000, 0, 0, 0, e % 16, e == 0 ? 60 : 0, 1'b0, 80, 1);
+      end else begin
+        add(ClassFma, 1, 1'b1, 10 + e, 3'b000, 0, 0, 0, e % 16, e == 0 ? 60 : 0, 1'b0, 0, 1);
+      end
+    end
+    release_program();
+    write_class_en(4'he);
+    while (transfer_count < Depth) @(posedge clk);
+
+    strays = 0;
+    foreach (waiter[n]) begin
+      while (prog_grant[waiter[n]] < 0) @(posedge clk);
+      if (prog_entry[waiter[n]] != first + n) fail($sformatf("tag waiter %0d took entry %0d", n, prog_entry[waiter[n]]));
+      void'(claim_tag(edge_now + 1, 1 - port, 6'(first + n)));
+      strays++;
+      if (first + n < 32) begin
+        void'(claim_tag(edge_now + 1, port, 6'(first + n + 32)));
+        strays++;
+      end
+    end
+    repeat (8) @(posedge clk);
+    if (issue_count != 8) fail("window not held full while the stray tags arrived");
+    write_class_en(4'hf);
+    wait_program_done();
+    check_counter(CountIgnored, ignored);
+    if (ignored != strays) fail($sformatf("IGNORED_TAGS reads %0d after %0d stray tags", ignored, strays));
   endtask
 
   // RUN CONTROL
@@ -2373,6 +2847,8 @@ module sphene_sch_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+    clocks_held = 1'b0;
+    clk_skipped = 0;
     core_reset_request = 0;
     core_reset_with_apb = 1'b0;
     apb_reset_request = 0;
@@ -2402,7 +2878,12 @@ module sphene_sch_tb;
     counter_waits_max = 0;
     class_en_shadow = 4'hf;
     apb_armed = 1'b0;
+    apb_on_clk = 1'b0;
+    clk_rise_time = 0;
+    presetn_fall_time = 0;
     apb_release_time = 0;
+    core_reset_time = 0;
+    core_release_time = 0;
     apb_setup_time = 0;
     workload_busy = 1'b0;
     enable_value = 4'hf;
@@ -2419,6 +2900,7 @@ module sphene_sch_tb;
     skip_to = Never;
     model_edges = 0;
     picks_checked = 0;
+    age_sweep = 1'b0;
     window_count = 0;
     for (int c = 0; c < 4; c++) begin
       pending_peak[c] = 0;
