@@ -38,3 +38,6 @@ release-1.3-base,b90c29d,48,GDS,55.6,0,6.2,0,0,7389.9,52770,clean-checkout make 
 release-1.3-eco,b90c29d,48,GDS,55.6,0,4.5,0,0,7391.2,52777,same run; rebuilt bit for bit; SIGNOFF PASS 31 passed; faults 3/3; record 19/19
 release-1.3-eco2,b90c29d,48,GDS single-issue ECO,42.7,0,4.5,0,0,7393.0,52787,same run; rebuilt bit for bit; SIGNOFF PASS 31 passed; faults 4/4; record 20/20
 release-1.3-g900,b90c29d,48,GDS,-2.1,-2.1,4.6,0,0,7659.6,55753,same run; 900 MHz grade SIGNOFF PASS 30 passed; faults 3/3; record 19/19; sign-off +8.5 / +5.4 ps; same files at 4 threads
+mutants-72ea499,72ea499,48,mutants at five draws,,,,,,,,release 1.3 bench: base 29/25/26/30/28 of 30 at default and seeds 1-4 (seed 2 a miss); single-issue 29/26/26/30/28; 13 survivors a port can show
+mutants-8f2faca,8f2faca,48,mutants at five draws,,,,,,,,new checks in the bench: base 29/29/30/30/30 of 30 and 20/20 at every draw; single-issue 29/29/29/30/30; survivors 17 (two instances) and 9 change no output
+xprop-netlist,f154c32,48,four-state netlists,,,,,,,,five reset scenarios on the four routed netlists against their RTL: 0 unknown where required and 0 differences on each; 52 to 68 s each
