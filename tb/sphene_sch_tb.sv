@@ -2175,7 +2175,11 @@ module sphene_sch_tb;
     while (!core_in_reset) @(posedge clk);
   endtask
 
-  localparam int SweepSteps = 36;
+  // The sweep covers four and a half pclk cycles from the setup phase, 36 clk steps at
+  // 1.25 ns and 41 at the grade's 1.111 ns.
+  function automatic int sweep_steps();
+    return int'($ceil(9.0 * PclkHalf / period_ns - 0.001));
+  endfunction
 
   task automatic run_reset_edges();
     logic [31:0] rdata;
@@ -2192,7 +2196,7 @@ module sphene_sch_tb;
 
     // FMA instructions held one at a time, so IDLE_CYCLES counts in every cycle
     start_program();
-    for (int n = 0; n < SweepSteps + 8; n++) begin
+    for (int n = 0; n < sweep_steps() + 8; n++) begin
       add(ClassFma, 1, 1'b1, 10 + n, 3'b000, 0, 0, 0, n % 16, n == 0 ? 60 : 0, 1'b1, 0, 2);
     end
     held = 0;
@@ -2230,7 +2234,7 @@ module sphene_sch_tb;
     refused = 0;
     in_cycle = 0;
     completed = 0;
-    for (int step = 0; step < SweepSteps; step++) begin
+    for (int step = 0; step < sweep_steps(); step++) begin
       wait_held(held);
       fork
         apb_access(1'b0, AddrCounters + 12'(4 * CountIdle), 32'h0, 12, rdata, error, done);
