@@ -72,7 +72,10 @@ Draws on the new bench
 ----------------------
 
 Commit 8f2faca, the same commands. The base draws at seeds 1 to 4 were run again
-after the last bench edit.
+after the last bench edit. Commit aa1516d later derived the length of the core reset
+sweep from the clock period, for the grade's bench at 1.111 ns. At 1.25 ns, where
+both configurations draw their mutants, it gives the same 36 steps, and the
+``test=resets`` log of the base came out line for line the same.
 
 =========  ================  ================  ========================
 Draw       Base              Single-issue      Survivors
