@@ -41,4 +41,5 @@ release-1.3-g900,b90c29d,48,GDS,-2.1,-2.1,4.6,0,0,7659.6,55753,same run; 900 MHz
 mutants-72ea499,72ea499,48,mutants at five draws,,,,,,,,release 1.3 bench: base 29/25/26/30/28 of 30 at default and seeds 1-4 (seed 2 a miss); single-issue 29/26/26/30/28; 13 survivors a port can show
 mutants-8f2faca,8f2faca,48,mutants at five draws,,,,,,,,new checks in the bench: base 29/29/30/30/30 of 30 and 20/20 at every draw; single-issue 29/29/29/30/30; survivors 17 (two instances) and 9 change no output
 xprop-netlist,f154c32,48,four-state netlists,,,,,,,,five reset scenarios on the four routed netlists against their RTL: 0 unknown where required and 0 differences on each; 52 to 68 s each
-release-1.4,8f2faca,48,make signoff --release,,,,,,,,clean checkout: base/ECO/single-issue SIGNOFF PASS 30/31/31 with faults 4/4/5 and records 18/19/20; ten released files bit for bit; grade running at the time of this row
+release-1.4-try1,8f2faca,48,make signoff --release (failed),,,,,,,,clean checkout: base/ECO/single-issue SIGNOFF PASS 30/31/31 with faults 4/4/5 and records 18/19/20; fourteen files bit for bit; grade bench failed the reset sweep's span check at 1.111 ns; fixed in aa1516d
+release-1.4-g900,aa1516d,48,GDS,-2.1,-2.1,4.6,0,0,7659.6,55753,same build: grade SIGNOFF PASS --release 30 passed; faults 4/4; record 19/19; sign-off +8.5 / +5.4 ps; g900-checks and views of all four exit 0
