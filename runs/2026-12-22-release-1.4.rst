@@ -118,7 +118,7 @@ CI
 --
 
 ``.ci/run`` with an empty ``HOME`` passed on 500a0c9 in 675 s, beside the release
-run. That commit differs from 8f2faca only in documents and run records.
+run, and on 1c659dc, which holds the bench fix and this record, in 669 s alone.
 
 A rehearsal of ``make signoff SIGNOFF_FLAGS=--release`` from a clone of 72ea499 (the
 release 1.3 bench) passed the base and the ECO configurations and was stopped during
