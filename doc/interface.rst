@@ -269,7 +269,7 @@ with wait states.
 =======  ===================  ======  =====  ===========================================================================================
 Offset   Name                 Access  Reset  Content
 =======  ===================  ======  =====  ===========================================================================================
-0x000    ``CLASS_EN``         RW      0xF    bit c enables class c (bits 3:0). Bit 4 is ``SINGLE_ISSUE``. Bits 31:5 read 0
+0x000    ``CLASS_EN``         RW      0xF    bit c enables class c (bits 3:0). Bits 4 and 5 are ``SINGLE_ISSUE`` and ``DRAIN``. Others 0
 0x100    ``ISSUE_FMA``        RO      0      FMA instructions issued
 0x104    ``ISSUE_INT``        RO      0      integer instructions issued
 0x108    ``ISSUE_SFU``        RO      0      SFU instructions issued
@@ -321,6 +321,54 @@ returns it to 0, and the core sees dual issue within three ``clk`` cycles. While
 the APB domain is in reset the synchronizer's input for bit 4 is forced to 0
 (dual issue), where the class enables are forced to 1, so the core runs at full
 rate until software writes the bit again.
+
+Drain
+-----
+
+``CLASS_EN`` bit 5, ``DRAIN``, stops the decode lanes so that the window empties.
+It exists in the metal-change database only (``sphene_sch_metal``, release 1.5),
+which also has ``SINGLE_ISSUE``. The other databases ignore ``apb_pwdata[5]`` and
+read bit 5 as 0. ``DRAIN`` resets to 0 with the APB reset and reads back as
+written, so the value 0x3F reads back as 0x3F and bits 31:6 read 0.
+
+While the core sees the bit at 1, ``dec0_ready`` and ``dec1_ready`` are both low,
+so no transfer completes. Picks, issue, column clears, credits, tags and counters
+are unchanged, and the window empties as its entries issue and clear. Software
+drains the window as follows:
+
+#. Write ``CLASS_EN`` with bit 5 set and the other bits as wanted.
+#. Read ``OCCUPANCY`` until it returns 0. Every entry taken before the readies
+   fell has then issued and cleared its column, tag waiters included.
+#. Write ``CLASS_EN`` with bit 5 clear to let decode run again.
+
+The bit passes a two-stage synchronizer into ``clk``, beside the class enables,
+and the synchronized bit is taken into the D input of both ready registers. A
+write that sets the bit completes at ``pclk`` edge W. Let C1, C2 and C3 be the
+first three rising ``clk`` edges after W. The synchronizer's stages load the bit at
+C1 and C2, and the ready registers load 0 at C3, so both ``dec*_ready`` are low from
+C3 on. A transfer at C3 or earlier completes, with its ready high in the cycle
+before the edge, and none completes after C3 while the bit stays set. A write
+that clears the bit works the same way: the ready registers load their normal
+value at C3, so a ready can be high from C3 on and the first transfer can complete
+at C4. In test mode the APB registers run on ``clk`` and W is a ``clk`` edge. A
+ready that was already low, for example ``dec1_ready`` with one free entry, simply
+stays low. ``DRAIN`` and the other bits of one write may take effect one cycle
+apart, in either order.
+
+- Core reset alone keeps the bit, as it keeps the class enables. The readies stay
+  low after the reset ends while ``DRAIN`` is set.
+- APB reset returns the bit to 0. While the APB domain is in reset the
+  synchronizer's input for bit 5 is forced to 0, so the readies follow their
+  normal rule again from the third ``clk`` edge after ``presetn`` falls at the
+  latest, and decode runs.
+- With ``SINGLE_ISSUE`` also set, the window empties at one issue a cycle.
+- With a class disabled in ``CLASS_EN`` or held without credits, the entries of
+  that class stay, ``OCCUPANCY`` does not reach 0 and the readies stay low. This
+  is expected and not a hang. The entries issue once the class is enabled or its
+  credits return.
+- ``OCCUPANCY`` is a snapshot taken at a ``clk`` edge during the read (see APB
+  registers), so a read of 0 means that the window was empty at that edge. With
+  ``DRAIN`` set no entry can be taken later.
 
 Test mode
 ---------
