@@ -83,6 +83,9 @@ include checks/checks.mk
 # The ECO to the final figures runs on a copy of the routed base (eco/eco.mk).
 include eco/eco.mk
 include eco/eco2.mk
+include eco/spare.mk
+include eco/spare_checks.mk
+include eco/metal.mk
 
 # 900 MHZ GRADE
 include flow/g900/g900.mk
