@@ -93,8 +93,14 @@ metal-only:
 
 # EQUIVALENCE WITH THE TWICE-PATCHED RTL
 .PHONY: metal-eq
-metal-eq: metal-src
-	$(MAKE) eq NETLIST=$(METAL_NETLIST) EQ_DIR=$(BUILD)/eq-metal EQ_RTL_FILES="$(METAL_RTL_FILES)"
+METAL_EQ_NETLIST := $(METAL_DIR)/eq/16_metal_used.v
+
+$(METAL_EQ_NETLIST): $(METAL_NETLIST) eco/strip_spares.py
+	@mkdir -p $(@D)
+	python3 eco/strip_spares.py $(METAL_NETLIST) $@
+
+metal-eq: metal-src $(METAL_EQ_NETLIST)
+	$(MAKE) eq NETLIST=$(METAL_EQ_NETLIST) EQ_DIR=$(BUILD)/eq-metal EQ_RTL_FILES="$(METAL_RTL_FILES)"
 
 # EQUIVALENCE WITH THE BIT CLEAR
 # A copy of the metal netlist with the DRAIN register and both synchronizer stages
@@ -152,3 +158,12 @@ metal-checks: $(METAL_ROUTED_DEF) $(METAL_NETLIST)
 
 # HAND-OFF VIEWS
 $(eval $(call views,metal,$(METAL_DATABASE),$(METAL_ROUTED_DEF),$(METAL_NETLIST),$(METAL_GDS),$(ECO_SDC_DIR)))
+
+# PICTURE OF THE USED SPARES
+METAL_SPARES_PICTURE := $(METAL_DIR)/$(TOP)_metal_spares.png
+
+.PHONY: metal-picture
+metal-picture: $(METAL_GDS)
+	$(MAKE) spare-leaf SPARE_USED_NETLIST=$(METAL_NETLIST)
+	$(MAKE) spare-picture SPARE_PICTURE_GDS=$(METAL_GDS) SPARE_PICTURE_DEF=$(METAL_ROUTED_DEF) \
+		SPARE_USED_NETLIST=$(METAL_NETLIST) SPARE_GROUPS_PICTURE=$(METAL_SPARES_PICTURE)

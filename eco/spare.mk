@@ -65,8 +65,16 @@ spare-touch: $(ECO2_ROUTED_DEF) $(SPARE_ROUTED_DEF)
 	python3 checks/eco_touch.py $(ECO2_ROUTED_DEF) $(SPARE_ROUTED_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
 		--limit $(ECO_TOUCH_LIMIT) --max-untouched-moved 0
 
-spare-eq: eco2-src
-	$(MAKE) eq NETLIST=$(SPARE_NETLIST) EQ_DIR=$(BUILD)/eq-spare EQ_RTL_FILES="$(ECO2_RTL_FILES)"
+# The proof reads a copy without the unused spares, whose flops have no partner in the
+# RTL and which the functional mode does not read.
+SPARE_EQ_NETLIST := $(SPARE_DIR)/eq/15_spare_used.v
+
+$(SPARE_EQ_NETLIST): $(SPARE_NETLIST) eco/strip_spares.py
+	@mkdir -p $(@D)
+	python3 eco/strip_spares.py $(SPARE_NETLIST) $@
+
+spare-eq: eco2-src $(SPARE_EQ_NETLIST)
+	$(MAKE) eq NETLIST=$(SPARE_EQ_NETLIST) EQ_DIR=$(BUILD)/eq-spare EQ_RTL_FILES="$(ECO2_RTL_FILES)"
 
 spare-floorplan-check: $(SPARE_ROUTED_DEF)
 	python3 checks/floorplan_check.py --def $(SPARE_ROUTED_DEF)
