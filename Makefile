@@ -104,6 +104,10 @@ ci:
 	$(MAKE) eco2-src
 	python3 -m pytest -q $(ECO2_SRC)/tree/tests/test_model.py
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-eco2
+	signoff run $(SPARE_SIGNOFF_CONFIG) --only lock,design --out $(BUILD)/signoff-ci-spare
+	$(MAKE) metal-src
+	python3 -m pytest -q $(METAL_SRC)/tree/tests/test_model.py
+	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-metal
 	$(MAKE) g900-place g900-design
 	$(MAKE) g900-eq-placed
 	signoff run $(G900_SIGNOFF_CONFIG) --early $(G900_PLACED_DEF) --out $(BUILD)/signoff-early-g900
@@ -115,11 +119,13 @@ ci:
 # capture timing by class, the routed netlist's equivalence with the RTL, the clock
 # tree's port registers and insertion delay, and the floorplan targets. The ECO database
 # and the single-issue database follow under their own configurations, with the checks
-# of their own, then the 900 MHz grade, and the hand-off views of the four databases
-# come last. make signoff SIGNOFF_FLAGS=--release holds every configuration to the
-# release bars in the same run.
+# of their own, then the 900 MHz grade, the spare database and the metal change, and
+# the hand-off views of the six databases come last. make signoff
+# SIGNOFF_FLAGS=--release holds every configuration to the release bars in the same run.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 ECO2_SIGNOFF_CONFIG := signoff/$(TOP)_eco2.toml
+SPARE_SIGNOFF_CONFIG := signoff/$(TOP)_spare.toml
+METAL_SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml
 
 SIGNOFF_FLAGS :=
 
@@ -141,4 +147,10 @@ signoff: all
 	$(MAKE) g900 g900-design
 	signoff run $(G900_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) g900-checks
-	$(MAKE) views views-eco2 views-g900
+	$(MAKE) spare spare-gds spare-picture
+	signoff run $(SPARE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) spare-checks
+	$(MAKE) metal-src metal-synth metal metal-gds spare-map
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) metal-checks metal-picture
+	$(MAKE) views views-eco2 views-g900 views-spare views-metal

@@ -167,3 +167,14 @@ metal-picture: $(METAL_GDS)
 	$(MAKE) spare-leaf SPARE_USED_NETLIST=$(METAL_NETLIST)
 	$(MAKE) spare-picture SPARE_PICTURE_GDS=$(METAL_GDS) SPARE_PICTURE_DEF=$(METAL_ROUTED_DEF) \
 		SPARE_USED_NETLIST=$(METAL_NETLIST) SPARE_GROUPS_PICTURE=$(METAL_SPARES_PICTURE)
+
+# SPARE MAP
+# The integration notes include doc/spare_map.csv, a copy of this file, which sign-off
+# compares with the one built.
+METAL_SPARE_MAP := $(METAL_DIR)/spare_map.csv
+
+$(METAL_SPARE_MAP): $(SPARE_GROUPS) $(METAL_SPARES) eco/spare_map.py
+	python3 eco/spare_map.py $(SPARE_GROUPS) $(METAL_SPARES) $@
+
+.PHONY: spare-map
+spare-map: $(METAL_SPARE_MAP)

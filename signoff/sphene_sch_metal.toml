@@ -111,6 +111,12 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# SPARE MAP
+# The integration notes include the map of spare groups and the spares that DRAIN uses.
+[[rebuilt]]
+committed = "doc/spare_map.csv"
+built = "build/metal/spare_map.csv"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
