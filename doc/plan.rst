@@ -456,7 +456,73 @@ Part                 Database                             Configuration
 800 MHz              final-figure ECO, ``build/eco``      ``sphene_sch_eco``
 800 MHz, one issue   single-issue ECO, ``build/eco2``     ``sphene_sch_eco2``
 900 MHz              grade, ``build/g900``                ``sphene_sch_900``
+800 MHz, spares      spare cells, ``build/spare``         ``sphene_sch_spare``
+800 MHz, DRAIN       metal-only change, ``build/metal``   ``sphene_sch_metal``
 ===================  ===================================  ==========================
+
+Spare cells and a metal-only change
+-----------------------------------
+
+A block whose base layers go to the mask shop must take a late logic change in the
+metal masks alone. The released databases hold no spare cells, so spares go into the
+database to integrate (the single-issue database) as an all-layer change, which makes
+a new base-layer tape-out point, ``sphene_sch_spare``. A first functional change,
+``CLASS_EN`` bit 5 (``DRAIN``, *Sphene-SCH interface*, section Drain), is then made on
+it in metal only, ``sphene_sch_metal``. The four released databases stay as they are.
+
+Spare groups
+~~~~~~~~~~~~
+
+- ``make spare`` runs ``eco/spare.tcl`` on a copy of ``build/eco2/14_eco2.odb``. The
+  groups lie on a staggered grid: one row in the strip below the macro band, 4 um
+  under the macro keep-out, and four rows above the band, 23.2 um apart, with every
+  other row shifted by half of the 25.3 um column pitch. That gives 32 groups and a
+  reach of under 22 um along rows and columns from every logic cell to a group centre,
+  against 25 um.
+- The group nearest the class-enable registers' centroid, and the one nearest the
+  decode-lane control registers', are drawn to within 6 um of it. A centroid over
+  the macro band is taken down into the strip. One group in the strip then also
+  serves the issue-lane registers.
+- Every group holds 16 spares: two scan flops, two NAND2, two NOR2, AND2, OR2, two
+  inverters, AO22, OA22, XOR2, BUFx2, BUFx4 and a hold-delay cell, with its own
+  tie-low and tie-high cells and one scan-enable buffer. Every spare input is on the
+  group's tie-low net and the outputs are open. The group in the APB region has a
+  third flop on the test-muxed APB clock. The flavour is the most common one of the
+  logic cells within 10 um.
+- Each spare flop hangs on the leaf net of the nearest flop whose clock reaches
+  ``clk`` through buffers only (the APB flop: the APB clock mux), never on a leaf
+  behind a clock gate. D is on tie-low, and the flops fill the eight chains up to
+  977 or 978, each in front of the nearest rising-edge flop of a chain with room.
+- The scan-enable buffer takes the nearest SE pin's net of the released tree among
+  those under 140 ps of transition, so that no released tree net passes the
+  transition target.
+- A group whose site lies in the matrix region joins the region's cell group, since
+  the legalizer keeps other cells out of a region. Start cells are locked during
+  legalization and none moves. Hold ends under 4 ps get delay cells, then the
+  changed nets are routed again, and fill, extraction, GDS and the views follow.
+
+DRAIN in metal
+~~~~~~~~~~~~~~
+
+- The RTL, model and testbench change only as ``eco/drain.patch``, applied after the
+  single-issue patch to copies under ``build/metal/src``. The register bit joins
+  ``class_enable``, its synchronizer stages join ``u_class_en_sync``, and the
+  synchronized bit is ANDed into the D input of both ready registers, in front of
+  their reset term.
+- ``make metal`` runs ``eco/metal.tcl`` on a copy of the spare database. It finds the
+  change point by the nets that the single-issue bit was built from and reconnects
+  17 spares: 13 in the APB-region group (the register on the APB clock, its write
+  mux, read-back and synchronizer), a buffer in each of two groups on the way south,
+  and an AND2 and an AO22 in the lane group in front of the two ready registers.
+- The changed nets lose their wiring. In a routing copy, every other net becomes
+  special wiring, which the router treats as fixed metal, so only the 29 changed nets
+  are routed. Their wiring is spliced into the reconnected layout, which is read back,
+  checked for DRC and antennas and timed (``eco/metal_hold.py``, ``eco/metal_route.tcl``,
+  ``eco/metal_finish.tcl``). No cell, fill included, is added, removed, moved or
+  resized, and the M8 and M9 mesh keeps its wiring.
+- Sign-off compares the metal netlist with a resynthesis of the twice-patched RTL.
+  ``make metal-eq-held`` proves a copy with the DRAIN register and both stages held
+  at 0 equal to the spare netlist.
 
 Configurations and modes
 ------------------------
@@ -468,6 +534,8 @@ Configuration          Database                             Limits
 ``sphene_sch_eco``     final-figure ECO, ``build/eco``       final figures (10 ps, 220 ps)
 ``sphene_sch_eco2``    single-issue ECO, ``build/eco2``      final figures (10 ps, 220 ps)
 ``sphene_sch_900``     900 MHz grade, ``build/g900``         final figures at 1.111 ns
+``sphene_sch_spare``   spare cells, ``build/spare``          final figures (10 ps, 220 ps)
+``sphene_sch_metal``   metal-only change, ``build/metal``    final figures (10 ps, 220 ps)
 =====================  ===================================  ==================================
 
 Each configuration is signed off in the three modes of the Test section, ``func``,
