@@ -5,7 +5,8 @@ The architecture plan was reviewed before design work by reviewers who had no pa
 in it and worked only from the requirements and the plan. They worked concrete
 cases through it and reported faults that they could show. A second review of the
 plan later added two cases (S1 and S2), a review of the single-issue change added
-R11 to R13, and a review of the 900 MHz grade added R14 to R17. Every finding is fixed in the plan or the
+R11 to R13, a review of the 900 MHz grade added R14 to R17, and a review of the spare cells and the
+metal-only change added R18 to R22. Every finding is fixed in the plan or the
 specification, and each row names the directed case (``tests/cases/NAME``), bench
 run (``test=NAME``) or layout run that covers it.
 
@@ -174,3 +175,56 @@ run (``test=NAME``) or layout run that covers it.
        within one flop.
      - ``make scan-shift`` and ``make scan-capture`` on the grade's routed netlist,
        and the floorplan and scan check (chains of 969 and 970)
+   * - R18
+     - medium
+     - Spare flops hung on the nearest leaf land on gated leaves at the lane and issue
+       registers. A DRAIN synchronizer built from them ticks only on a transfer, so
+       once DRAIN stops transfers, clearing it never reaches the ready registers and
+       no reset recovers it. The APB-region group, with both flops on the APB clock,
+       cannot supply the two ``clk`` stages either.
+     - Spare flops only on ungated leaves, each flop's leaf reported. The APB-region
+       group holds one flop on the APB clock and two on ungated ``clk``.
+     - ``make spare-leaf`` (65 flops, every leaf traced to ``clk`` or the APB clock
+       mux), the leaf table in ``runs/2026-12-22-spare-cells.rst``, and the DRAIN
+       clear in mid-traffic of ``test=workload`` in sign-off's gate-level run of the
+       metal netlist
+   * - R19
+     - medium
+     - A held-bit proof that holds only the synchronized bit fails: after a write of
+       0x2F the metal netlist reads ``CLASS_EN`` as 0x2F and the spare netlist, whose
+       twin flop has D on tie-low, as 0x0F.
+     - The DRAIN register bit and both stages are held at 0, with ``scan_en`` and
+       ``test_mode`` at 0, and the registers are left to pair freely.
+     - ``make metal-eq-held``, and its recorded failure at ``apb_prdata[5]`` with only
+       the two stages held (``runs/2026-12-22-metal-drain.rst``)
+   * - R20
+     - medium
+     - "Takes effect within three cycles, a transfer at an earlier edge is taken" has
+       two readings. With the access completing at 100.0 ns and ``clk`` edges at
+       100.3, 101.55 and 102.8 ns, the ready registers load 0 at 102.8 ns, where a
+       waiting transfer still completes, and the first refused edge is beyond three
+       cycles.
+     - Both readies change at one ``clk`` edge, C3, within three cycles after the
+       access completes. A transfer at that edge completes and none after it while
+       the bit is set, and the reverse on clearing.
+     - the DRAIN set and clear of ``test=workload`` and ``test=resets`` (test mode),
+       which check C3 exactly, on the RTL (sign-off ``bench``) and on the metal
+       netlist (sign-off ``gatesim``)
+   * - R21
+     - medium
+     - Two scan-enable pins a group load the ``scan_en`` tree, whose worst end sits
+       at 195.8 ps against 220 ps, and upsizing its drivers moved start cells at
+       legalization in the final-figure ECO.
+     - One new scan-enable buffer a group, on a tree net under 140 ps. A start cell
+       that had to be upsized would keep its place or be named in the frozen
+       exceptions.
+     - sign-off ``electrical`` and ``frozen`` on ``sphene_sch_spare`` (no start cell
+       upsized or moved), and the worst transition on changed nets in the spare run
+       record
+   * - R22
+     - low
+     - A 25 um grid puts the farthest cell 17.7 um from a group in a straight line but
+       25 um along rows and columns, where wires run, so a 20 um reach fails.
+     - Reach stated as 25 um along rows and columns on a pitch of about 25 um,
+       measured by the project's own script.
+     - ``make spare-reach`` (worst 22.11 um) in ``runs/2026-12-22-spare-cells.rst``
