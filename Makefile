@@ -48,19 +48,22 @@ synth: $(SYNTH_NETLIST)
 # make eq NETLIST=FILE proves FILE equal to the RTL. The scan outputs are taken off
 # both designs and scan_en is held low, so the functional mode is compared.
 # EQ_RTL_FILES=... takes other RTL as the reference, such as a patched copy.
+# EQ_HINTS names the synthesis stages that guide the search, those of the synthesis
+# of the same RTL where there is one.
 NETLIST ?= $(SYNTH_NETLIST)
 EQ_RTL_FILES ?= $(RTL_FILES)
+EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_INPUTS := $(EQ_RTL_FILES) $(NETLIST) $(EQ_FILES)
 
 $(EQ_DIR)/inputs.sha: FORCE
-	$(call stamp,$@,$(EQ_INPUTS),$(EQ_VERSION) $(EQ_REF_CMD) $(EQ_JOB_CMD))
+	$(call stamp,$@,$(EQ_INPUTS),$(EQ_VERSION) $(EQ_REF_CMD) $(EQ_JOB_CMD) $(EQ_HINTS))
 
 $(EQ_DIR)/verdict.txt: $(EQ_DIR)/inputs.sha $(NETLIST)
 	@rm -rf $(EQ_DIR)/in $(EQ_DIR)/out $@
 	@mkdir -p $(EQ_DIR)/in $(EQ_DIR)/out
 	$(EQ_REF_CMD) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
 	$(EQ_NETLIST_CMD) < $(NETLIST) > $(EQ_DIR)/in/net.v
-	@if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages; else mkdir $(EQ_DIR)/in/stages; fi
+	@if [ -d $(EQ_HINTS) ]; then cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages; else mkdir $(EQ_DIR)/in/stages; fi
 	$(EQ_JOB_CMD) > $(EQ_DIR)/job.yaml
 	cd "$$(realpath $(EQ_DIR))" && $(EQ_RUN_CMD) > eq.log 2>&1; status=$$?; \
 		tail -n 3 eq.log; \

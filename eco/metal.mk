@@ -95,12 +95,22 @@ metal-only:
 .PHONY: metal-eq
 METAL_EQ_NETLIST := $(METAL_DIR)/eq/16_metal_used.v
 
+# The three spare flops of the DRAIN bit take the names of the RTL registers that they
+# hold, as the single-issue flops were named, so that the checker pairs them.
+METAL_EQ_NAMES := 'spare_g27_dff2=u_apb.class_enable[5]$$_SDFFE_PP0P_' \
+	'spare_g27_dff0=u_apb.u_class_en_sync.first_stage[5]$$_SDFF_PP0_' \
+	'spare_g27_dff1=u_apb.u_class_en_sync.second_stage[5]$$_DFF_P_'
+
 $(METAL_EQ_NETLIST): $(METAL_NETLIST) eco/strip_spares.py
 	@mkdir -p $(@D)
-	python3 eco/strip_spares.py $(METAL_NETLIST) $@
+	python3 eco/strip_spares.py $(METAL_NETLIST) $@ $(addprefix --rename ,$(METAL_EQ_NAMES))
 
+# The stages of the DRAIN resynthesis guide the search: with those of the base
+# synthesis it ended without an answer.
 metal-eq: metal-src $(METAL_EQ_NETLIST)
-	$(MAKE) eq NETLIST=$(METAL_EQ_NETLIST) EQ_DIR=$(BUILD)/eq-metal EQ_RTL_FILES="$(METAL_RTL_FILES)"
+	$(MAKE) metal-synth
+	$(MAKE) eq NETLIST=$(METAL_EQ_NETLIST) EQ_DIR=$(BUILD)/eq-metal EQ_RTL_FILES="$(METAL_RTL_FILES)" \
+		EQ_HINTS=$(METAL_SYNTH_DIR)/stages
 
 # EQUIVALENCE WITH THE BIT CLEAR
 # A copy of the metal netlist with the DRAIN register and both synchronizer stages

@@ -4,7 +4,9 @@
 An unused spare gate drives no net, and an unused spare flop has D on its group's
 tie-low net and QN on the scan chain only. Both are taken out, and each chain is
 closed over a removed flop by giving its successor the flop's SI net. Nothing that
-the functional mode reads changes: the proof holds scan_en at 0.
+the functional mode reads changes: the proof holds scan_en at 0. A used spare flop
+can take the name of the RTL register that it holds (--rename), so that the checker
+pairs it by name.
 """
 import argparse
 import re
@@ -20,7 +22,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("out")
+    parser.add_argument("--rename", action="append", default=[], metavar="SPARE=REGISTER")
     args = parser.parse_args()
+    renames = dict(item.split("=", 1) for item in args.rename)
     text = open(args.netlist).read()
 
     instances = []
@@ -72,11 +76,19 @@ def main():
         if name in removed:
             continue
         body = match.group(0)
+        if name in renames:
+            if name in removed:
+                print(f"strip spares: cannot run: {name} is unused and cannot be renamed")
+                sys.exit(2)
+            body = body.replace(match.group(2), "\\" + renames.pop(name) + " ", 1)
         if any(net in bypass for pin, net in pins.items() if pin in ("SI", "A")):
             body = PIN.sub(lambda found: f".{found.group(1)}({spelled(source(found.group(2).strip()))})"
                            if found.group(1) in ("SI", "A") and found.group(2).strip() in bypass else found.group(0), body)
         pieces.append(body)
     pieces.append(text[position:])
+    if renames:
+        print(f"strip spares: cannot run: no instance {', '.join(renames)}")
+        sys.exit(2)
     open(args.out, "w").write("".join(pieces))
     flops = sum(1 for match in removed.values() if "QN" in match.group(3))
     print(f"strip spares: {len(removed)} unused spares taken out ({flops} flops), {len(bypass)} chain links closed")
