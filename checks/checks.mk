@@ -87,13 +87,13 @@ XPROP_NETLIST_FILES := checks/xprop_netlist.py checks/scan_shift.py checks/xprop
 $(XPROP_DIR)/inputs.sha: FORCE
 	@test -f $(XPROP_NETLIST) || { echo "xprop netlist: cannot run: $(XPROP_NETLIST) not found"; exit 2; }
 	$(call stamp,$@,$(XPROP_NETLIST) $(XPROP_RTL_FILES) $(XPROP_NETLIST_FILES),$(XPROP_NETLIST) $(XPROP_RTL_FILES) \
-		$(XPROP_SEED) $(XPROP_TIMEOUT) $(SIM_XPROP_NETLIST_CMD))
+		$(XPROP_SEED) $(XPROP_TIMEOUT) $(SIM_XPROP_NETLIST_CMD)$(if $(XPROP_FLAGS), $(XPROP_FLAGS)))
 
 $(XPROP_DIR)/summary.txt: $(XPROP_DIR)/inputs.sha
 	@rm -f $@
 	env FLOW_HOME=$(FLOW_HOME) python3 checks/xprop_netlist.py --netlist $(XPROP_NETLIST) --name $(XPROP_NAME) \
 		--rtl $(XPROP_RTL_FILES) $(addprefix --rtl-model ,$(XPROP_RTL_MODELS)) --macro-model $(MACRO_MODEL) \
-		--build $(XPROP_DIR)/work --seed $(XPROP_SEED) --jobs $(CHECK_THREADS) --timeout $(XPROP_TIMEOUT) \
+		--build $(XPROP_DIR)/work --seed $(XPROP_SEED) --jobs $(CHECK_THREADS) --timeout $(XPROP_TIMEOUT) $(XPROP_FLAGS) \
 		--simulator '$(SIM_XPROP_NETLIST_CMD)' > $(XPROP_DIR)/report.txt || { status=$$?; cat $(XPROP_DIR)/report.txt; exit $$status; }
 	@grep "^xprop netlist:" $(XPROP_DIR)/report.txt > $@
 	@cat $(XPROP_DIR)/report.txt

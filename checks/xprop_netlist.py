@@ -38,6 +38,8 @@ for _name, _width in FIELDS:
 WIDTH = _position
 
 CORE_CONTROL = ("dec0_ready", "dec1_ready", "iss0_valid", "iss1_valid")
+READIES = ("dec0_ready", "dec1_ready")
+READIES_NEED_APB_RESET = False  # set where DRAIN, an APB register, gates the readies
 APB_OUTPUTS = ("apb_pready", "apb_pslverr", "apb_prdata")
 LANE_FIELDS = {lane: (f"iss{lane}_instr", f"iss{lane}_warp", f"iss{lane}_tag") for lane in (0, 1)}
 INPUTS = ("rst_n", "presetn", "dec0_valid", "dec1_valid", "apb_psel", "apb_penable")
@@ -516,8 +518,11 @@ def apply_rules(trace):
     for index, sample in enumerate(trace.samples):
         core_armed = sample[SLICE["core_armed"]] == "1"
         apb_armed = sample[SLICE["apb_armed"]] == "1"
-        for group, names, armed in (("core control", CORE_CONTROL, core_armed),
-                                    ("APB outputs", APB_OUTPUTS, apb_armed)):
+        groups = [("core control", CORE_CONTROL, core_armed), ("APB outputs", APB_OUTPUTS, apb_armed)]
+        if READIES_NEED_APB_RESET:
+            groups[0:1] = [("core control", tuple(name for name in CORE_CONTROL if name not in READIES), core_armed),
+                           ("core control", READIES, core_armed and apb_armed)]
+        for group, names, armed in groups:
             unknown = [bit for name in names for bit, value in zip(bit_names(name), field(sample, name))
                        if value not in "01"]
             if unknown and armed:
@@ -556,6 +561,8 @@ def compare(reference, netlist):
         checked = {"core_armed", "apb_armed", "core_seen", *INPUTS}
         if field(expected, "core_armed") == "1":
             checked.update(CORE_CONTROL)
+            if READIES_NEED_APB_RESET and field(expected, "apb_armed") != "1":
+                checked.difference_update(READIES)
         if field(expected, "apb_armed") == "1":
             checked.update(APB_OUTPUTS)
         for lane in (0, 1):
@@ -669,7 +676,11 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each simulation")
+    parser.add_argument("--readies-need-apb-reset", action="store_true",
+                        help="dec*_ready are known only once both resets have been seen (DRAIN)")
     arguments = parser.parse_args()
+    global READIES_NEED_APB_RESET
+    READIES_NEED_APB_RESET = arguments.readies_need_apb_reset
     scenarios = arguments.scenario or list(SCENARIOS)
 
     def run_all(jobs):

@@ -244,7 +244,8 @@ bypassed and the reset ports drive the domains directly.
 - After power-up the registers of a domain are undefined until its reset. Both
   resets must be asserted once before the first instruction is offered or the first
   counter read, because the picks read ``CLASS_EN``, which only the APB reset sets,
-  and a counter read needs the core reset as seen on the APB side.
+  and a counter read needs the core reset as seen on the APB side. Where ``DRAIN``
+  exists, ``dec*_ready`` too are undefined until the APB reset.
 - The operand collectors and the memory and SFU pipelines are reset with
   ``rst_n``. ``rst_n`` is released only when no tag or credit return from before
   the reset can still arrive, since the window reuses every entry after reset.
@@ -357,6 +358,9 @@ apart, in either order.
 
 - Core reset alone keeps the bit, as it keeps the class enables. The readies stay
   low after the reset ends while ``DRAIN`` is set.
+- After power-up the bit has no value until the APB reset, so ``dec0_ready`` and
+  ``dec1_ready`` are undefined until ``presetn`` has been low once, even after a
+  core reset. Both resets must be asserted at power-up (see Resets).
 - APB reset returns the bit to 0. While the APB domain is in reset the
   synchronizer's input for bit 5 is forced to 0, so the readies follow their
   normal rule again from the third ``clk`` edge after ``presetn`` falls at the

@@ -157,7 +157,8 @@ metal-checks: $(METAL_ROUTED_DEF) $(METAL_NETLIST)
 	$(MAKE) spare-leaf SPARE_USED_NETLIST=$(METAL_NETLIST)
 	$(MAKE) metal-eq
 	$(MAKE) metal-eq-held
-	$(MAKE) xprop-netlist XPROP_NETLIST=$(METAL_NETLIST) XPROP_NAME=metal XPROP_RTL_FILES="$(METAL_RTL_FILES)"
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(METAL_NETLIST) XPROP_NAME=metal XPROP_RTL_FILES="$(METAL_RTL_FILES)" \
+		XPROP_FLAGS=--readies-need-apb-reset
 	$(MAKE) scan-shift SCAN_NETLIST=$(METAL_NETLIST)
 	$(MAKE) scan-capture CAPTURE_NETLIST=$(METAL_NETLIST) CAPTURE_NAME=metal
 	$(MAKE) capture-report-metal

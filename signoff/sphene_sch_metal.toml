@@ -156,6 +156,6 @@ needs = ["build/metal/16_metal.v"]
 [[fault]]
 name = "dropped_credit_reset"
 build = "python3 tests/faults/drop_reset.py build/metal/16_metal.v"
-command = "make metal-src xprop-netlist XPROP_NETLIST=build/metal/16_metal.v XPROP_NAME=metal 'XPROP_RTL_FILES=$(METAL_RTL_FILES)'"
+command = "make metal-src xprop-netlist XPROP_NETLIST=build/metal/16_metal.v XPROP_NAME=metal 'XPROP_RTL_FILES=$(METAL_RTL_FILES)' XPROP_FLAGS=--readies-need-apb-reset"
 says = "core control unknown: iss1_valid"
 needs = ["build/metal/16_metal.v"]
