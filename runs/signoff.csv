@@ -67,6 +67,23 @@ sphene_sch_eco2,setup_slack_ns,0.055954
 sphene_sch_eco2,synth_cells,42436
 sphene_sch_eco2,timed_endpoints,49839
 sphene_sch_eco2,wire_length_um,561677
+sphene_sch_metal,bench_issues_per_cycle,2
+sphene_sch_metal,bench_single_issues_per_cycle,1
+sphene_sch_metal,bench_steady_end_ns,2891.9
+sphene_sch_metal,bench_steady_start_ns,391.9
+sphene_sch_metal,cell_area_um2,7465.03
+sphene_sch_metal,core_area_um2,16411.4
+sphene_sch_metal,die_area_um2,16977.3
+sphene_sch_metal,excepted_endpoints,268
+sphene_sch_metal,exceptions,15
+sphene_sch_metal,hold_slack_ns,0.003748
+sphene_sch_metal,max_delays_ns,1.25
+sphene_sch_metal,period_ns,1.25
+sphene_sch_metal,power_mw,78.6293
+sphene_sch_metal,setup_slack_ns,0.055915
+sphene_sch_metal,synth_cells,42519
+sphene_sch_metal,timed_endpoints,50043
+sphene_sch_metal,wire_length_um,563294
 sphene_sch_spare,bench_issues_per_cycle,2
 sphene_sch_spare,bench_single_issues_per_cycle,1
 sphene_sch_spare,bench_steady_end_ns,2891.9
