@@ -3,8 +3,9 @@ Spare cells in the single-issue database
 
 The spare groups went into a copy of ``build/eco2/14_eco2.odb`` (release 1.2) by ``make
 spare`` (``eco/spare.tcl``) at 8 threads, in about four minutes. Every figure below
-comes from ``build/spare/15_spare.odb`` at commit a205f80 and its sign-off run
-(``signoff run signoff/sphene_sch_spare.toml``), unless a line names another run.
+comes from ``build/spare/15_spare.odb``, built by the script of 7d621f9, and its
+sign-off runs at b931748 (``signoff run signoff/sphene_sch_spare.toml``, then with
+``--record``), unless a line names another run.
 
 First runs
 ----------
@@ -78,7 +79,7 @@ start cells moved                0                      0
 SLVT share                       18.7%                  18.6%
 hold-buffer share of area        2.02%                  2.03%
 cell area                        7,393.0 um2            7,465.0 um2
-wire length                      561,677 um             562,940 um
+wire length                      561,677 um             562,938 um
 power, workload (TT)             78.53 mW               78.63 mW
 leakage (TT)                     1.7201 mW              1.7208 mW
 clock power                      3.236 mW               3.266 mW
@@ -97,7 +98,8 @@ Sign-off
 --------
 
 ``signoff run signoff/sphene_sch_spare.toml``: every check passed but ``record``, which
-needs the first ``--record`` run. Excerpt::
+needs the first ``--record`` run. The run with ``--record`` gave SIGNOFF PASS, 30
+passed. Excerpt of the first::
 
     PASS  frozen       5 of 5 items passed
     PASS  equiv        6 of 6 items passed

@@ -43,3 +43,5 @@ mutants-8f2faca,8f2faca,48,mutants at five draws,,,,,,,,new checks in the bench:
 xprop-netlist,f154c32,48,four-state netlists,,,,,,,,five reset scenarios on the four routed netlists against their RTL: 0 unknown where required and 0 differences on each; 52 to 68 s each
 release-1.4-try1,8f2faca,48,make signoff --release (failed),,,,,,,,clean checkout: base/ECO/single-issue SIGNOFF PASS 30/31/31 with faults 4/4/5 and records 18/19/20; fourteen files bit for bit; grade bench failed the reset sweep's span check at 1.111 ns; fixed in aa1516d
 release-1.4-g900,aa1516d,48,GDS,-2.1,-2.1,4.6,0,0,7659.6,55753,same build: grade SIGNOFF PASS --release 30 passed; faults 4/4; record 19/19; sign-off +8.5 / +5.4 ps; g900-checks and views of all four exit 0
+spare-1,b931748,48,spare cells,+55.9,0,+3.7,0,0,7465.0,53419,32 groups of 16 spares on a staggered 25 um grid; first complete layout failed the reach (3244 matrix cells up to 31.8 um) until region groups joined the matrix region; reach 22.11 um; SIGNOFF PASS with record
+metal-1,c1f8a04,48,metal-only DRAIN,+55.9,0,+3.7,0,0,7465.0,53419,17 spares reconnected, 29 nets rerouted (547.4 um) with every other net held as special wiring; 0 cells added/removed/moved/resized; held proof fails at apb_prdata[5] with only the stages held
