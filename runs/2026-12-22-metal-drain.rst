@@ -35,30 +35,77 @@ The picture (``make metal-picture``, copied to ``doc/images/sphene_sch_metal_spa
 marks the 17 used spares: 13 in g27 at the north edge, a buffer in g21 and in g09 on
 the way south, and two gates in g03 beside the ready registers.
 
-==============  ======  =====  ===================================================
-Instance        Kind    Group  Use
-==============  ======  =====  ===================================================
-spare_g27_dff2  flop    g27    DRAIN register, on the APB clock
-spare_g27_oa22  OA22    g27    write mux, (enable or bit) and (hold or new value)
-spare_g27_and2  AND2    g27    clear in APB reset
-spare_g27_inv0  INV     g27    bit value from QN
-spare_g27_buf4  BUFx4   g27    port buffer of ``apb_pwdata[5]``
-spare_g27_nand2_0  NAND2  g27  read select and running
-spare_g27_nor2_0   NOR2   g27  read term of bit 5
-spare_g27_or2   OR2     g27    bit 5 of the read data
-spare_g27_ao22  AO22    g27    synchronizer input forced 0 in APB reset (AND)
-spare_g27_dff0  flop    g27    first stage, ungated ``clk`` leaf
-spare_g27_inv1  INV     g27    first stage value from QN
-spare_g27_dff1  flop    g27    second stage, ungated ``clk`` leaf
-spare_g27_buf2  BUFx2   g27    drives the inverted bit off the flop
-spare_g21_buf4  BUFx4   g21    repeater on the way south
-spare_g09_buf4  BUFx4   g09    repeater on the way south
-spare_g03_and2  AND2    g03    gate in front of ``ready0_reg``
-spare_g03_ao22  AO22    g03    gate in front of ``ready1_reg`` (AND, B pins tied low)
-==============  ======  =====  ===================================================
+=================  =====  =====  ======================================================
+Instance           Kind   Group  Use
+=================  =====  =====  ======================================================
+spare_g27_dff2     flop   g27    DRAIN register, on the APB clock
+spare_g27_oa22     OA22   g27    write mux, (enable or bit) and (hold or new value)
+spare_g27_and2     AND2   g27    clear in APB reset
+spare_g27_inv0     INV    g27    bit value from QN
+spare_g27_buf4     BUFx4  g27    port buffer of ``apb_pwdata[5]``
+spare_g27_nand2_0  NAND2  g27    read select and running
+spare_g27_nor2_0   NOR2   g27    read term of bit 5
+spare_g27_or2      OR2    g27    bit 5 of the read data
+spare_g27_ao22     AO22   g27    synchronizer input forced 0 in APB reset (AND)
+spare_g27_dff0     flop   g27    first stage, ungated ``clk`` leaf
+spare_g27_inv1     INV    g27    first stage value from QN
+spare_g27_dff1     flop   g27    second stage, ungated ``clk`` leaf
+spare_g27_buf2     BUFx2  g27    drives the inverted bit off the flop
+spare_g21_buf4     BUFx4  g21    repeater on the way south
+spare_g09_buf4     BUFx4  g09    repeater on the way south
+spare_g03_and2     AND2   g03    gate in front of ``ready0_reg``
+spare_g03_ao22     AO22   g03    gate in front of ``ready1_reg`` (AND, B pins tied low)
+=================  =====  =====  ======================================================
 
 44 pins were reconnected: 41 spare pins and the D pins of ``read_data_reg[5]``,
-``ready0_reg`` and ``ready1_reg``. The spare flops keep their scan links, so the
+``ready0_reg`` and ``ready1_reg``, as the script printed them (pin, then net)::
+
+  spare_g27_buf4/A to apb_pwdata[5]
+  spare_g27_buf4/Y to metal_write_bit
+  spare_g27_inv0/A to spare_g27_dff2_qn
+  spare_g27_inv0/Y to metal_drain
+  spare_g27_oa22/A1 to u_apb._112_
+  spare_g27_oa22/A2 to metal_drain
+  spare_g27_oa22/B1 to u_apb._113_
+  spare_g27_oa22/B2 to metal_write_bit
+  spare_g27_oa22/Y to metal_drain_merge
+  spare_g27_and2/A to metal_drain_merge
+  spare_g27_and2/B to u_apb._047_
+  spare_g27_and2/Y to metal_drain_next
+  spare_g27_dff2/D to metal_drain_next
+  spare_g27_nand2_0/A to u_apb._071_
+  spare_g27_nand2_0/B to u_apb._047_
+  spare_g27_nand2_0/Y to metal_read_select_n
+  spare_g27_nor2_0/A to metal_read_select_n
+  spare_g27_nor2_0/B to spare_g27_dff2_qn
+  spare_g27_nor2_0/Y to metal_read_drain
+  spare_g27_or2/A to u_apb._085_
+  spare_g27_or2/B to metal_read_drain
+  spare_g27_or2/Y to metal_read_data_5
+  u_apb.read_data_reg\[5\]$_SDFF_PP0_/D to metal_read_data_5
+  spare_g27_ao22/A1 to metal_drain
+  spare_g27_ao22/A2 to u_apb._047_
+  spare_g27_ao22/Y to metal_sync_input
+  spare_g27_dff0/D to metal_sync_input
+  spare_g27_inv1/A to spare_g27_dff0_qn
+  spare_g27_inv1/Y to metal_sync_first
+  spare_g27_dff1/D to metal_sync_first
+  spare_g27_buf2/A to spare_g27_dff1_qn
+  spare_g27_buf2/Y to metal_drain_n_0
+  spare_g21_buf4/A to metal_drain_n_0
+  spare_g21_buf4/Y to metal_drain_n_1
+  spare_g09_buf4/A to metal_drain_n_1
+  spare_g09_buf4/Y to metal_drain_n_2
+  spare_g03_and2/A to u_lane_input._0243_
+  spare_g03_and2/B to metal_drain_n_2
+  spare_g03_and2/Y to metal_ready_next_0
+  u_lane_input.ready0_reg$_SDFF_PP0_/D to metal_ready_next_0
+  spare_g03_ao22/A1 to u_lane_input._0244_
+  spare_g03_ao22/A2 to metal_drain_n_2
+  spare_g03_ao22/Y to metal_ready_next_1
+  u_lane_input.ready1_reg$_SDFF_PP0_/D to metal_ready_next_1
+
+ The spare flops keep their scan links, so the
 chains and ``build/spare/15_spare_chains.tsv`` stay valid.
 
 Routing

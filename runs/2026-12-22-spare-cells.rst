@@ -62,6 +62,80 @@ Clock leaves and chains
 - Clock arrival against the mean of each leaf's other sinks (SS, ``func``): -1.0 to
   +5.1 ps over the 65 flops. ``spare_g27_dff2`` arrives at 170.3 ps against 169.8 to
   170.1 ps of its six neighbours.
+- Each spare flop's leaf, the leaf's other sinks, and the clock arrival in ps at SS
+  in ``func`` (``build/spare/reports/spares_slow_func.tsv``, written by ``make
+  spare-report``):
+
+  ==============  =========================  =====  =======  ==============  ============
+  Flop            Leaf                       Sinks  Arrival  Other sinks     Against mean
+  ==============  =========================  =====  =======  ==============  ============
+  spare_g00_dff0  clknet_leaf_28_clk         24     319.7    319.6 to 320.7  -0.6
+  spare_g00_dff1  clknet_leaf_28_clk         24     320.2    319.6 to 320.7  -0.1
+  spare_g01_dff0  clknet_leaf_18_clk         18     280.7    280.7 to 281.0  -0.2
+  spare_g01_dff1  clknet_leaf_18_clk         18     280.7    280.7 to 281.0  -0.1
+  spare_g02_dff0  clknet_leaf_20_clk         5      289.5    289.4 to 289.7  -0.0
+  spare_g02_dff1  clknet_leaf_20_clk         5      289.6    289.4 to 289.7  0.1
+  spare_g03_dff0  clknet_leaf_203_clk        17     289.5    289.0 to 289.9  0.1
+  spare_g03_dff1  clknet_leaf_203_clk        17     289.5    289.0 to 289.9  0.1
+  spare_g04_dff0  clknet_leaf_209_clk        17     299.1    298.5 to 299.2  0.3
+  spare_g04_dff1  clknet_leaf_209_clk        17     298.6    298.5 to 299.2  -0.3
+  spare_g05_dff0  clknet_leaf_212_clk        24     304.6    303.6 to 305.0  0.0
+  spare_g05_dff1  clknet_leaf_212_clk        24     304.6    303.6 to 305.0  0.1
+  spare_g06_dff0  clknet_leaf_73_clk         25     319.6    317.2 to 319.6  1.7
+  spare_g06_dff1  clknet_leaf_73_clk         25     319.6    317.2 to 319.6  1.7
+  spare_g07_dff0  clknet_leaf_22_clk         12     313.4    308.9 to 313.4  3.4
+  spare_g07_dff1  clknet_leaf_22_clk         12     313.4    308.9 to 313.4  3.3
+  spare_g08_dff0  clknet_leaf_23_clk         18     291.2    289.9 to 291.6  0.4
+  spare_g08_dff1  clknet_leaf_23_clk         18     291.1    289.9 to 291.6  0.2
+  spare_g09_dff0  clknet_leaf_154_clk        24     299.2    298.6 to 299.8  -0.1
+  spare_g09_dff1  clknet_leaf_154_clk        24     299.2    298.6 to 299.8  -0.0
+  spare_g10_dff0  clknet_leaf_157_clk        22     299.6    298.4 to 299.7  0.6
+  spare_g10_dff1  clknet_leaf_157_clk        22     299.7    298.4 to 299.6  0.7
+  spare_g11_dff0  clknet_leaf_208_clk        14     303.8    300.6 to 303.9  2.3
+  spare_g11_dff1  clknet_leaf_208_clk        14     303.9    300.6 to 303.8  2.3
+  spare_g12_dff0  clknet_leaf_213_clk        26     314.3    311.4 to 315.0  1.7
+  spare_g12_dff1  clknet_leaf_213_clk        26     314.3    311.4 to 315.0  1.7
+  spare_g13_dff0  clknet_leaf_75_clk         25     315.4    315.0 to 316.8  -0.7
+  spare_g13_dff1  clknet_leaf_75_clk         25     315.8    315.0 to 316.8  -0.4
+  spare_g14_dff0  clknet_leaf_69_clk         25     315.6    314.6 to 315.8  0.1
+  spare_g14_dff1  clknet_leaf_69_clk         25     315.5    314.6 to 315.8  0.1
+  spare_g15_dff0  clknet_leaf_166_clk        25     304.7    304.6 to 305.7  -0.5
+  spare_g15_dff1  clknet_leaf_166_clk        25     304.8    304.6 to 305.7  -0.4
+  spare_g16_dff0  clknet_leaf_34_clk         25     296.3    293.8 to 296.3  0.7
+  spare_g16_dff1  clknet_leaf_34_clk         25     295.9    293.8 to 296.3  0.4
+  spare_g17_dff0  clknet_leaf_38_clk         25     299.8    296.6 to 299.9  1.7
+  spare_g17_dff1  clknet_leaf_38_clk         25     299.9    296.6 to 299.8  1.8
+  spare_g18_dff0  clknet_leaf_213_clk        26     314.9    311.4 to 315.0  2.3
+  spare_g18_dff1  clknet_leaf_213_clk        26     315.0    311.4 to 314.9  2.4
+  spare_g19_dff0  clknet_leaf_4_port_clock   10     288.0    288.1 to 288.6  -0.5
+  spare_g19_dff1  clknet_leaf_4_port_clock   10     288.1    288.0 to 288.6  -0.3
+  spare_g20_dff0  clknet_leaf_94_clk         25     303.3    302.9 to 303.6  0.0
+  spare_g20_dff1  clknet_leaf_94_clk         25     303.3    302.9 to 303.6  -0.0
+  spare_g21_dff0  clknet_leaf_127_clk        25     314.1    312.7 to 314.2  0.2
+  spare_g21_dff1  clknet_leaf_127_clk        25     314.0    312.7 to 314.2  0.1
+  spare_g22_dff0  clknet_leaf_183_clk        25     312.6    312.1 to 312.9  0.0
+  spare_g22_dff1  clknet_leaf_183_clk        25     312.1    312.2 to 312.9  -0.5
+  spare_g23_dff0  clknet_leaf_43_clk         29     304.4    304.0 to 310.2  -1.0
+  spare_g23_dff1  clknet_leaf_43_clk         29     304.9    304.0 to 310.2  -0.4
+  spare_g24_dff0  clknet_leaf_43_clk         29     308.3    304.0 to 310.2  3.1
+  spare_g24_dff1  clknet_leaf_43_clk         29     308.7    304.0 to 310.2  3.5
+  spare_g25_dff0  clknet_leaf_43_clk         29     310.2    304.0 to 310.2  5.0
+  spare_g25_dff1  clknet_leaf_43_clk         29     310.2    304.0 to 310.2  5.1
+  spare_g26_dff0  clknet_leaf_114_clk        13     308.8    308.5 to 308.9  0.1
+  spare_g26_dff1  clknet_leaf_114_clk        13     308.9    308.5 to 308.8  0.2
+  spare_g27_dff0  clknet_leaf_57_clk         25     302.5    302.2 to 304.0  -0.4
+  spare_g27_dff1  clknet_leaf_57_clk         25     302.4    302.2 to 304.0  -0.4
+  spare_g27_dff2  clknet_leaf_2_u_apb__046_  6      170.3    169.8 to 170.1  0.3
+  spare_g28_dff0  clknet_leaf_193_clk        25     289.6    289.1 to 289.8  0.0
+  spare_g28_dff1  clknet_leaf_193_clk        25     289.6    289.1 to 289.8  0.0
+  spare_g29_dff0  clknet_leaf_189_clk        25     295.8    295.5 to 296.3  -0.1
+  spare_g29_dff1  clknet_leaf_189_clk        25     296.0    295.5 to 296.3  0.1
+  spare_g30_dff0  clknet_leaf_190_clk        27     308.7    305.7 to 309.7  2.2
+  spare_g30_dff1  clknet_leaf_190_clk        27     308.7    305.7 to 309.7  2.3
+  spare_g31_dff0  clknet_leaf_190_clk        27     309.6    305.7 to 309.7  3.2
+  spare_g31_dff1  clknet_leaf_190_clk        27     309.7    305.7 to 309.6  3.3
+  ==============  =========================  =====  =======  ==============  ============
+
 - Chains of 978, 978, 978, 978, 977, 977, 977 and 978 flops (``make scan-shift``,
   ``make scan-capture``: PASS, 64 capture patterns).
 
@@ -71,8 +145,8 @@ Timing, shares and power
 ===============================  =====================  =====================
 Figure                           single-issue (1.2)     spare
 ===============================  =====================  =====================
-setup slack, sign-off            +55.95 ps              +55.91 ps
-hold slack, sign-off             +3.96 ps               +3.75 ps
+setup slack, sign-off, SS        +55.95 ps              +55.91 ps
+hold slack, sign-off, SS / FF    +10.7 / +3.96 ps       +10.7 / +3.75 ps
 worst transition, changed nets   n/a                    170.4 ps (SS)
 cells added                      10                     632 (600 by sign-off)
 start cells moved                0                      0
