@@ -105,8 +105,8 @@ spare_g03_ao22     AO22   g03    gate in front of ``ready1_reg`` (AND, B pins ti
   spare_g03_ao22/Y to metal_ready_next_1
   u_lane_input.ready1_reg$_SDFF_PP0_/D to metal_ready_next_1
 
- The spare flops keep their scan links, so the
-chains and ``build/spare/15_spare_chains.tsv`` stay valid.
+The spare flops keep their scan links, so the chains and
+``build/spare/15_spare_chains.tsv`` stay valid.
 
 Routing
 -------
