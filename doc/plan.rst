@@ -477,8 +477,8 @@ Spare groups
   groups lie on a staggered grid: one row in the strip below the macro band, 4 um
   under the macro keep-out, and four rows above the band, 23.2 um apart, with every
   other row shifted by half of the 25.3 um column pitch. That gives 32 groups and a
-  reach of under 22 um along rows and columns from every logic cell to a group centre,
-  against 25 um.
+  reach of at most 22.1 um along rows and columns from every logic cell to a group
+  centre, against 25 um.
 - The group nearest the class-enable registers' centroid, and the one nearest the
   decode-lane control registers', are drawn to within 6 um of it. A centroid over
   the macro band is taken down into the strip. One group in the strip then also
