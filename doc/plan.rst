@@ -480,9 +480,10 @@ Spare groups
   reach of at most 22.1 um along rows and columns from every logic cell to a group
   centre, against 25 um.
 - The group nearest the class-enable registers' centroid, and the one nearest the
-  decode-lane control registers', are drawn to within 6 um of it. A centroid over
-  the macro band is taken down into the strip. One group in the strip then also
-  serves the issue-lane registers.
+  decode-lane control registers', are drawn towards it until they lie within 6 um.
+  The lane registers' centroid lies over the macro band, so its group stops 1.5 um
+  below the band's keep-out, 6.2 um from the centroid, and also serves the
+  issue-lane registers.
 - Every group holds 16 spares: two scan flops, two NAND2, two NOR2, AND2, OR2, two
   inverters, AO22, OA22, XOR2, BUFx2, BUFx4 and a hold-delay cell, with its own
   tie-low and tie-high cells and one scan-enable buffer. Every spare input is on the
