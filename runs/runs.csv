@@ -45,3 +45,5 @@ release-1.4-try1,8f2faca,48,make signoff --release (failed),,,,,,,,clean checkou
 release-1.4-g900,aa1516d,48,GDS,-2.1,-2.1,4.6,0,0,7659.6,55753,same build: grade SIGNOFF PASS --release 30 passed; faults 4/4; record 19/19; sign-off +8.5 / +5.4 ps; g900-checks and views of all four exit 0
 spare-1,b931748,48,spare cells,+55.9,0,+3.7,0,0,7465.0,53419,32 groups of 16 spares on a staggered 25 um grid; first complete layout failed the reach (3244 matrix cells up to 31.8 um) until region groups joined the matrix region; reach 22.11 um; SIGNOFF PASS with record
 metal-1,c1f8a04,48,metal-only DRAIN,+55.9,0,+3.7,0,0,7465.0,53419,17 spares reconnected, 29 nets rerouted (547.4 um) with every other net held as special wiring; 0 cells added/removed/moved/resized; held proof fails at apb_prdata[5] with only the stages held
+release-1.5,f6bdeb0,48,make signoff --release,+55.9,0,+3.7,0,0,7465.0,53419,clean checkout: all six configurations SIGNOFF PASS --release (30/31/31/30/31/32 passed; faults 4/4/5/4/5/4); every own check and view check passed; 3 h 20 min; fourteen release 1.4 files bit for bit
+ci-1.5,f6bdeb0,48,.ci/run,,,,,,,,empty HOME; passed in 940 s beside the release run
