@@ -5,10 +5,12 @@ The architecture plan was reviewed before design work by reviewers who had no pa
 in it and worked only from the requirements and the plan. They worked concrete
 cases through it and reported faults that they could show. A second review of the
 plan later added two cases (S1 and S2), a review of the single-issue change added
-R11 to R13, a review of the 900 MHz grade added R14 to R17, and a review of the spare cells and the
-metal-only change added R18 to R22. Every finding is fixed in the plan or the
-specification, and each row names the directed case (``tests/cases/NAME``), bench
-run (``test=NAME``) or layout run that covers it.
+R11 to R13, a review of the 900 MHz grade added R14 to R17, and a review of the
+spare cells and the metal-only change added R18 to R22. A review of the power
+revision (*Sphene-SCH specification*, section Power recovery: macro clock gating)
+added R23 to R26. Every finding is fixed in the plan or the specification, and each
+row names the directed case (``tests/cases/NAME``), bench run (``test=NAME``) or
+layout run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +230,58 @@ run (``test=NAME``) or layout run that covers it.
      - Reach stated as 25 um along rows and columns on a pitch of about 25 um,
        measured by the project's own script.
      - ``make spare-reach`` (worst 22.11 um) in ``runs/2026-12-22-spare-cells.rst``
+   * - R23
+     - medium
+     - The proof that gating is the only change opened the macro gates through
+       their test enable, and ``scan_en`` is the test enable of every gate. Every
+       new bank gate was then forced open too, so a wrong enable on one was never
+       compared. A bank that holds its value on an idle cycle, where release 1.5
+       loads new data, fails a register-paired proof at its flops, so the rule that
+       every register behaves as in release 1.5 could not be met.
+     - The proof holds ``scan_en`` and ``test_mode`` at 0 and forces the enable of
+       each new gate wrapper to 1, and must fail with one macro gate released. The
+       rule covers every port and every register that software can read. A held
+       register is allowed only where its value is never used, and each one is
+       listed with its reason.
+     - ``make lp-gating-eq`` (the thrice-patched RTL against the twice-patched RTL)
+       and its recorded failure with one macro gate released
+       (``runs/2026-12-23-lp-signoff.rst``), and the locked bench on the
+       thrice-patched RTL under ``signoff/sphene_sch_lp.toml``
+   * - R24
+     - medium
+     - The spare stage, run as it stands, starts from the single-issue database and
+       writes ``build/spare/``. The revision would then ship without spares, or,
+       started from the new database, overwrite the released spare database. The
+       leaf rule named only the lane, issue and entry-field gates, so a group in the
+       macro band could take a macro's gated clock as its nearest leaf, and its spare
+       flop would tick only when that macro is accessed.
+     - The start database, output folder and equivalence reference are make
+       variables whose defaults are the released ones, and the revision's spares go
+       into their own folder. The leaf rule rejects any leaf with a clock gate
+       upstream and reports how many leaves it rejected.
+     - the released spare database's hashes in the release run, the revision's
+       spare leaf report (``make lp-spare-checks``) and the leaf check's planted
+       fault in ``signoff/sphene_sch_lp.toml``
+   * - R25
+     - low
+     - Gating the falling-edge write stage as one bank by insert valid holds
+       ``wen`` at 1 after the last insert. The write gates then stay open through
+       an idle window (25.8 mW, above the 20 mW idle figure), and the held write
+       rewrites the last entry's row at every edge, so a read of that row meets a
+       write of it at one edge and the same-row assertion fires.
+     - The read and write enable registers load on every cycle and are never gated
+       or held.
+     - the idle power figure of ``make lp-power``
+       (``runs/2026-12-23-power-baseline.rst``, ``runs/2026-12-23-lp-signoff.rst``),
+       and the same-row assertion in the payload RTL, which the bench runs, with its
+       fire test ``make payload-assert-check``
+   * - R26
+     - low
+     - A crossings table copied from the metal-change configuration names the
+       ``DRAIN`` synchronizer by its spare instances. In the revision ``DRAIN`` is
+       synthesized from the patched RTL through the synchronizer wrapper, so the
+       copied table names unused spares and leaves the real synchronizer as an
+       undeclared crossing.
+     - The crossings table names the synchronizer wrapper instances of the new
+       netlist, the ``DRAIN`` synchronizer included, as for the base.
+     - sign-off's crossings check on ``signoff/sphene_sch_lp.toml``
