@@ -1,7 +1,18 @@
 # SPARE CELLS
 # Spare groups go into a copy of the single-issue database as an all-layer change.
-# Function, constraints, pins and every start cell's place stay as they are.
+# Function, constraints, pins and every start cell's place stay as they are. The start
+# database, the output folder and the RTL of the proof can be given on the command
+# line, as the power revision does; the defaults build the released spare database.
 SPARE_DIR := $(BUILD)/spare
+SPARE_NAME := spare
+SPARE_START_DATABASE := $(ECO2_DATABASE)
+SPARE_START_DEF := $(ECO2_ROUTED_DEF)
+SPARE_SRC_TARGET := eco2-src
+SPARE_RTL_FILES = $(ECO2_RTL_FILES)
+SPARE_EQ_FLAGS :=
+SPARE_XPROP_FLAGS :=
+SPARE_CHECK_FLAGS :=
+SPARE_FLOORPLAN_CHECK := python3 checks/floorplan_check.py --def
 SPARE_DATABASE := $(SPARE_DIR)/15_spare.odb
 SPARE_ROUTED_DEF := $(SPARE_DIR)/15_spare.def
 SPARE_NETLIST := $(SPARE_DIR)/15_spare.v
@@ -11,17 +22,17 @@ SPARE_GDS := $(SPARE_DIR)/$(TOP).gds
 SPARE_PICTURE := $(SPARE_DIR)/$(TOP)_routed.png
 SPARE_ENV = env FLOW_HOME=$(FLOW_HOME) NETLIST=$(ECO_NETLIST) LAYOUT_DIR=$(SPARE_DIR) PIN_DIR=pins \
 	FUNC_SDC=$(ECO_SDC_DIR)/func.sdc SHIFT_SDC=$(ECO_SDC_DIR)/shift.sdc
-SPARE_INPUTS := eco/spare.tcl $(LAYOUT_COMMON) $(ECO2_ROUTED_DEF) $(ECO_SDC)
+SPARE_INPUTS := eco/spare.tcl $(LAYOUT_COMMON) $(SPARE_START_DEF) $(ECO_SDC)
 
 .PHONY: spare spare-gds
 
-$(SPARE_DIR)/15_spare.sha: FORCE $(ECO2_DATABASE) $(ECO_SDC)
+$(SPARE_DIR)/15_spare.sha: FORCE $(SPARE_START_DATABASE) $(ECO_SDC)
 	$(call stamp,$@,$(SPARE_INPUTS),$(PNR_VERSION) $(PNR))
 
 $(SPARE_DATABASE): $(SPARE_DIR)/15_spare.sha
 	@rm -f $@
-	cp $(ECO2_DATABASE) $(SPARE_DIR)/14_eco2.odb
-	$(SPARE_ENV) $(PNR) eco/spare.tcl > $(SPARE_DIR)/15_spare.log 2>&1 || { tail -n 40 $(SPARE_DIR)/15_spare.log; exit 1; }
+	cp $(SPARE_START_DATABASE) $(SPARE_DIR)/$(notdir $(SPARE_START_DATABASE))
+	$(SPARE_ENV) START_DATABASE=$(SPARE_DIR)/$(notdir $(SPARE_START_DATABASE)) $(PNR) eco/spare.tcl > $(SPARE_DIR)/15_spare.log 2>&1 || { tail -n 40 $(SPARE_DIR)/15_spare.log; exit 1; }
 	@grep -h "^spare:" $(SPARE_DIR)/15_spare.log | grep -v "into chain"
 
 $(SPARE_ROUTED_DEF) $(SPARE_NETLIST) $(SPARE_CHAINS) $(SPARE_GROUPS): $(SPARE_DATABASE)
@@ -61,8 +72,8 @@ SPARE_HOLD_PATTERN := hold[0-9]+|eco_hold[0-9]+|eco2_hold[0-9]*|spare_hold[0-9]*
 
 .PHONY: spare-touch spare-eq spare-floorplan-check spare-checks
 
-spare-touch: $(ECO2_ROUTED_DEF) $(SPARE_ROUTED_DEF)
-	python3 checks/eco_touch.py $(ECO2_ROUTED_DEF) $(SPARE_ROUTED_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
+spare-touch: $(SPARE_START_DEF) $(SPARE_ROUTED_DEF)
+	python3 checks/eco_touch.py $(SPARE_START_DEF) $(SPARE_ROUTED_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
 		--limit $(ECO_TOUCH_LIMIT) --max-untouched-moved 0
 
 # The proof reads a copy without the unused spares, whose flops have no partner in the
@@ -73,11 +84,11 @@ $(SPARE_EQ_NETLIST): $(SPARE_NETLIST) eco/strip_spares.py
 	@mkdir -p $(@D)
 	python3 eco/strip_spares.py $(SPARE_NETLIST) $@
 
-spare-eq: eco2-src $(SPARE_EQ_NETLIST)
-	$(MAKE) eq NETLIST=$(SPARE_EQ_NETLIST) EQ_DIR=$(BUILD)/eq-spare EQ_RTL_FILES="$(ECO2_RTL_FILES)"
+spare-eq: $(SPARE_SRC_TARGET) $(SPARE_EQ_NETLIST)
+	$(MAKE) eq NETLIST=$(SPARE_EQ_NETLIST) EQ_DIR=$(BUILD)/eq-$(SPARE_NAME) EQ_RTL_FILES="$(SPARE_RTL_FILES)" $(SPARE_EQ_FLAGS)
 
 spare-floorplan-check: $(SPARE_ROUTED_DEF)
-	python3 checks/floorplan_check.py --def $(SPARE_ROUTED_DEF)
+	$(SPARE_FLOORPLAN_CHECK) $(SPARE_ROUTED_DEF)
 
 $(eval $(call capture_report,spare,$(SPARE_DATABASE),$(ECO_SDC_DIR)/func.sdc,$(ECO_SDC_DIR)/capture.sdc,$(SPARE_DIR)/capture))
 
@@ -86,9 +97,10 @@ spare-checks: $(SPARE_ROUTED_DEF) $(SPARE_NETLIST)
 	$(MAKE) spare-reach
 	$(MAKE) spare-leaf
 	$(MAKE) spare-eq
-	$(MAKE) xprop-netlist XPROP_NETLIST=$(SPARE_NETLIST) XPROP_NAME=spare XPROP_RTL_FILES="$(ECO2_RTL_FILES)"
-	$(MAKE) scan-shift SCAN_NETLIST=$(SPARE_NETLIST)
-	$(MAKE) scan-capture CAPTURE_NETLIST=$(SPARE_NETLIST) CAPTURE_NAME=spare
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(SPARE_NETLIST) XPROP_NAME=$(SPARE_NAME) XPROP_RTL_FILES="$(SPARE_RTL_FILES)" \
+		$(SPARE_XPROP_FLAGS)
+	$(MAKE) scan-shift SCAN_NETLIST=$(SPARE_NETLIST) $(SPARE_CHECK_FLAGS)
+	$(MAKE) scan-capture CAPTURE_NETLIST=$(SPARE_NETLIST) CAPTURE_NAME=$(SPARE_NAME)
 	$(MAKE) capture-report-spare
 	$(MAKE) vt-share VT_DESIGN=$(SPARE_ROUTED_DEF)
 	$(MAKE) hold-share HOLD_DESIGN=$(SPARE_ROUTED_DEF) HOLD_PATTERN='$(SPARE_HOLD_PATTERN)'

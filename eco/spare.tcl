@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 # SETTINGS
-set start_database $layout_dir/14_eco2.odb  ;# copy of the single-issue database
+set start_database [setting_from_environment START_DATABASE $layout_dir/14_eco2.odb] ;# copy of the single-issue database
 set slew_margin 10                       ;# percent of the 220 ps kept in hand for extraction
 set hold_target 4                        ;# ps over the final uncertainty
 set group_columns 6                      ;# groups across the core, about 25 um apart
@@ -213,6 +213,26 @@ foreach inst [$block getInsts] {
   }
 }
 puts "spare: [llength [dict get $leaf_flops clk]] flops on ungated clk leaves, [llength [dict get $leaf_flops apb]] on the APB clock"
+
+# Every clock net of a flop or a macro that a clock gate feeds is rejected as a
+# leaf, the gated macro clocks included.
+set rejected_leaves {}
+foreach inst [$block getInsts] {
+  if {[is_flop $inst]} {
+    set pins CLK
+  } elseif {[[$inst getMaster] getName] eq $macro_master} {
+    set pins $macro_clock_pins
+  } else {
+    continue
+  }
+  foreach pin $pins {
+    set net [pin_net $inst $pin]
+    if {[leaf_root $net] eq "gated"} {
+      dict set rejected_leaves [$net getName] 1
+    }
+  }
+}
+puts "spare: [dict size $rejected_leaves] clock leaves rejected because a clock gate feeds them"
 
 proc nearest_leaf {domain point} {
   set best {}

@@ -63,7 +63,8 @@ check_endpoints
 # PORT BUFFERS
 # Every port that meets logic gets a buffer of its own at its pin, so the outside
 # sees one known load or driver. Registers, buffers, tie cells and macros count as
-# no logic here.
+# no logic here. Where the settings ask for it, the buffers are kept from here on,
+# because repair may otherwise remove one that lies on no critical path.
 proc is_register {master} {
   foreach pattern $::sequential_masters {
     if {[string match $pattern [$master getName]]} {
@@ -125,6 +126,11 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation [$box xCenter] [$box yCenter]
   $buffer setPlacementStatus PLACED
   incr buffered
+}
+if {$port_buffers_kept} {
+  for {set index 0} {$index < $buffered} {incr index} {
+    [$block findInst port_buffer_$index] setDoNotTouch 1
+  }
 }
 detailed_placement
 puts "cts: $buffered ports given a buffer"
@@ -204,15 +210,35 @@ puts "cts: $port_registers port registers on [dict size $port_sinks] sinks of th
 # MACRO CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well ahead
 # of the registers. Their clock pins are taken off before the tree and hung on
-# the register tree after it.
+# the register tree after it. Where a clock gate drives a macro clock pin, the
+# gate's clock pin is the one taken off and hung, so the gate stays the only cell
+# between the leaf buffer and the macro.
+proc macro_gate {iterm} {
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return [$driver getInst]
+    }
+  }
+  return NULL
+}
+
+set macro_sinks {}
 foreach inst [macro_instances] {
+  set sinks {}
   foreach pin $macro_clock_pins {
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] ne $clock_net} {
-      error "[$inst getName]/$pin is not on $core_clock"
+      set gate [macro_gate $iterm]
+      if {$gate eq "NULL" || [[$gate findITerm CLK] getNet] ne $clock_net} {
+        error "[$inst getName]/$pin is neither on $core_clock nor behind a clock gate on it"
+      }
+      $gate swapMaster [[ord::get_db] findMaster $macro_gate_master]
+      set iterm [$gate findITerm CLK]
     }
     $iterm disconnect
+    lappend sinks $iterm
   }
+  dict set macro_sinks [$inst getName] $sinks
 }
 
 # CLOCK TREE
@@ -284,8 +310,8 @@ foreach inst [macro_instances] {
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
-  foreach pin $macro_clock_pins {
-    [$inst findITerm $pin] connect $net
+  foreach iterm [dict get $macro_sinks [$inst getName]] {
+    $iterm connect $net
   }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED

@@ -26,6 +26,26 @@ foreach inst [$block getInsts] {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+# MACRO CLOCK GATES
+# A clock gate that drives a macro clock pin is put on that pin, and legalization
+# moves it to the nearest free site beside the macro.
+set macro_gates 0
+foreach inst [macro_instances] {
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        [$driver getInst] setLocation $x $y
+        incr macro_gates
+      }
+    }
+  }
+}
+if {$macro_gates > 0} {
+  puts "place: $macro_gates macro clock gates put on their clock pins"
+}
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

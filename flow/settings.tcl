@@ -141,6 +141,7 @@ foreach {corner process} $corner_process {
 
 # PORT BUFFERS
 set port_buffer_cell BUFx4_ASAP7_75t_R
+set port_buffers_kept 0                 ;# 1: repair may not remove or resize them
 set apb_clock pclk
 
 # CLOCK TREE
