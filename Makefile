@@ -89,6 +89,11 @@ include eco/eco2.mk
 include eco/spare.mk
 include eco/spare_checks.mk
 include eco/metal.mk
+include eco/lp_src.mk
+include tools/eq_gating.mk
+
+# POWER REVISION
+include flow/lp/lp.mk
 
 # 900 MHZ GRADE
 include flow/g900/g900.mk
@@ -111,6 +116,8 @@ ci:
 	$(MAKE) metal-src
 	python3 -m pytest -q $(METAL_SRC)/tree/tests/test_model.py
 	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-metal
+	$(MAKE) lp-src payload-assert-check
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-lp
 	$(MAKE) g900-place g900-design
 	$(MAKE) g900-eq-placed
 	signoff run $(G900_SIGNOFF_CONFIG) --early $(G900_PLACED_DEF) --out $(BUILD)/signoff-early-g900
@@ -122,8 +129,8 @@ ci:
 # capture timing by class, the routed netlist's equivalence with the RTL, the clock
 # tree's port registers and insertion delay, and the floorplan targets. The ECO database
 # and the single-issue database follow under their own configurations, with the checks
-# of their own, then the 900 MHz grade, the spare database and the metal change, and
-# the hand-off views of the six databases come last. make signoff
+# of their own, then the 900 MHz grade, the spare database, the metal change and the
+# power revision, and the hand-off views of the seven databases come last. make signoff
 # SIGNOFF_FLAGS=--release holds every configuration to the release bars in the same run.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 ECO2_SIGNOFF_CONFIG := signoff/$(TOP)_eco2.toml
@@ -156,4 +163,7 @@ signoff: all
 	$(MAKE) metal-src metal-synth metal metal-gds spare-map
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) metal-checks metal-picture
-	$(MAKE) views views-eco2 views-g900 views-spare views-metal
+	$(MAKE) lp-spare
+	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) lp-checks
+	$(MAKE) views views-eco2 views-g900 views-spare views-metal views-lp
