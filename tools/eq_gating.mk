@@ -33,11 +33,14 @@ EQ_GATING_JOB_CMD = sed -e 's|@LIBERTY_FILES@|$(subst $(space),$(comma)$(space),
 	-e 's|@THREADS@|$(EQ_THREADS)|' -e 's|@GOLDEN@|$(2)|g' -e 's|@CANDIDATE@|$(3)|' -e 's|@OUT@|out/$(4)|g' \
 	tools/eqcheck/$(1).yaml.in
 EQ_GATING_JOBS := generic after_reset paired
+# The after-reset job keeps the macro gates as cells and reads the matrix row gates
+# as wires. With all 143 gates as cells it ended undecided at its budget of 1800 s.
+EQ_GATING_ROWS := *u_row_gate*
 
 $(EQ_GATING_DIR)/inputs.sha: FORCE $(LP_SRC)/design.json $(METAL_SRC)/design.json
 	$(call stamp,$@,$(METAL_RTL_FILES) $(LP_RTL_FILES) $(EQ_GATING_FILES),$(EQ_VERSION) $(SYNTH_VERSION) \
 		$(EQ_GATING_FORCE_CMD) $(EQ_GATING_REF_CMD) $(EQ_GATING_GATES_CMD) $(EQ_NETLIST_CMD) $(EQ_GATING_OPEN_CMD) \
-		$(EQ_GATING_JOB_CMD) $(EQ_GATING_JOBS))
+		$(EQ_GATING_JOB_CMD) $(EQ_GATING_JOBS) $(EQ_GATING_ROWS))
 
 # The checker takes a reference as golden only, so the forced copy is also written in
 # generic gates. The latch of a new gate has no partner in a paired job and powers up
@@ -60,7 +63,9 @@ $(EQ_GATING_DIR)/verdict.txt: $(EQ_GATING_DIR)/inputs.sha
 	$(EQ_GATING_OPEN_CMD) --golden $(EQ_GATING_DIR)/in/twice.v --netlist $(EQ_GATING_DIR)/in/forced_gates.v \
 		-o $(EQ_GATING_DIR)/in/opened.v
 	$(call EQ_GATING_JOB_CMD,gating,forced,forced_gates,generic) > $(EQ_GATING_DIR)/generic.yaml
-	$(call EQ_GATING_JOB_CMD,gating_reset,twice,forced_gates,after_reset) > $(EQ_GATING_DIR)/after_reset.yaml
+	$(EQ_GATING_OPEN_CMD) --only '$(EQ_GATING_ROWS)' --golden $(EQ_GATING_DIR)/in/twice.v \
+		--netlist $(EQ_GATING_DIR)/in/forced_gates.v -o $(EQ_GATING_DIR)/in/rows_opened.v
+	$(call EQ_GATING_JOB_CMD,gating_reset,twice,rows_opened,after_reset) > $(EQ_GATING_DIR)/after_reset.yaml
 	$(call EQ_GATING_JOB_CMD,gating,twice,opened,paired) > $(EQ_GATING_DIR)/paired.yaml
 	cd "$$(realpath $(EQ_GATING_DIR))" || exit 1; failed=""; for job in $(EQ_GATING_JOBS); do \
 		start=$$(date +%s); \

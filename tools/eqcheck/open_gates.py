@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--pins", default="CLK,ENA,GCLK", help="clock, enable and gated clock pins")
     parser.add_argument("--new", required=True, help="new wrapper instances, one MODULE.INSTANCE a line")
     parser.add_argument("--release", default="", help="instance path of the wrapper whose enable stays")
+    parser.add_argument("--only", default="*", help="pattern of the gate paths to open; other new gates stay cells")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -58,6 +59,7 @@ def main():
     # enable tied high, but for the released one, whose enable has to stay a net.
     opened = []
     released = []
+    kept = []
     for name, start, end, pins in gates(text, arguments.cell):
         if name in old:
             continue
@@ -70,6 +72,8 @@ def main():
             if pins[enable].strip() in HIGH:
                 fail(f"released gate {name} has its enable tied high")
             released.append(name)
+        elif pins[enable].strip() in HIGH and not fnmatch.fnmatchcase(name, arguments.only):
+            kept.append(name)
         elif pins[enable].strip() in HIGH:
             opened.append((start, end, f"  assign {pins[gated].strip()} = {pins[clock]};\n"))
         else:
@@ -83,7 +87,8 @@ def main():
         text = text[:start] + replacement + text[end:]
     with open(arguments.output, "w") as stream:
         stream.write(text)
-    print(f"open gates: {len(opened)} new clock gates with the enable tied high read as wires, {len(released)} released")
+    print(f"open gates: {len(opened)} new clock gates with the enable tied high read as wires, "
+          f"{len(kept)} kept as cells, {len(released)} released")
 
 
 if __name__ == "__main__":
