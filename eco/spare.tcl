@@ -9,7 +9,7 @@ set upper_rows 4                         ;# rows of groups above the macro band
 set strip_offset 4.0                     ;# um from the macro keep-out down to the strip's row of groups
 set band_gap 3.0                         ;# um from the macro keep-out up to the first row above the band
 set top_gap 8.5                          ;# um from the core's top edge down to the last row
-set anchor_limit 8.5                     ;# um from a register set's centroid to the nearest group
+set anchor_limit [setting_from_environment SPARE_ANCHOR_LIMIT 8.5] ;# um from a register set's centroid to the nearest group
 set anchor_reach 6.0                     ;# um that a group moved for a register set ends within
 set band_drop 1.5                        ;# um below the macro keep-out for a centroid over the band
 set enable_slew_cap 140                  ;# ps on a scan enable net before a group's buffer joins it
