@@ -27,4 +27,4 @@ set port_buffers_kept 1
 set legal_repair 1
 set place_setup_margin 15
 set cts_setup_margin 20
-set route_setup_margin 20
+set route_setup_margin 30
