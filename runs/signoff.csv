@@ -67,6 +67,23 @@ sphene_sch_eco2,setup_slack_ns,0.055954
 sphene_sch_eco2,synth_cells,42436
 sphene_sch_eco2,timed_endpoints,49839
 sphene_sch_eco2,wire_length_um,561677
+sphene_sch_lp,bench_issues_per_cycle,2
+sphene_sch_lp,bench_single_issues_per_cycle,1
+sphene_sch_lp,bench_steady_end_ns,2891.9
+sphene_sch_lp,bench_steady_start_ns,391.9
+sphene_sch_lp,cell_area_um2,7972.39
+sphene_sch_lp,core_area_um2,16411.4
+sphene_sch_lp,die_area_um2,16977.3
+sphene_sch_lp,excepted_endpoints,258
+sphene_sch_lp,exceptions,15
+sphene_sch_lp,hold_slack_ns,0.003321
+sphene_sch_lp,max_delays_ns,1.25
+sphene_sch_lp,period_ns,1.25
+sphene_sch_lp,power_mw,66.4626
+sphene_sch_lp,setup_slack_ns,0.051896
+sphene_sch_lp,synth_cells,41746
+sphene_sch_lp,timed_endpoints,50409
+sphene_sch_lp,wire_length_um,623451
 sphene_sch_metal,bench_issues_per_cycle,2
 sphene_sch_metal,bench_single_issues_per_cycle,1
 sphene_sch_metal,bench_steady_end_ns,2891.9
