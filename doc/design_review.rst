@@ -259,9 +259,10 @@ layout run that covers it.
        variables whose defaults are the released ones, and the revision's spares go
        into their own folder. The leaf rule rejects any leaf with a clock gate
        upstream and reports how many leaves it rejected.
-     - the released spare database's hashes in the release run, the revision's
-       spare leaf report (``make lp-spare-checks``) and the leaf check's planted
-       fault in ``signoff/sphene_sch_lp.toml``
+     - the released spare database's hashes after a rebuild with the changed stage
+       (``runs/2026-12-23-lp-implementation.rst``) and in the release run, the
+       revision's 935 rejected leaves and spare leaf report (``make lp-spare-checks``)
+       and the leaf check's planted fault in ``signoff/sphene_sch_lp.toml``
    * - R25
      - low
      - Gating the falling-edge write stage as one bank by insert valid holds

@@ -458,6 +458,7 @@ Part                 Database                             Configuration
 900 MHz              grade, ``build/g900``                ``sphene_sch_900``
 800 MHz, spares      spare cells, ``build/spare``         ``sphene_sch_spare``
 800 MHz, DRAIN       metal-only change, ``build/metal``   ``sphene_sch_metal``
+800 MHz, low power   power revision, ``build/lp/spare``   ``sphene_sch_lp``
 ===================  ===================================  ==========================
 
 Spare cells and a metal-only change
@@ -525,6 +526,111 @@ DRAIN in metal
   ``make metal-eq-held`` proves a copy with the DRAIN register and both stages held
   at 0 equal to the spare netlist.
 
+Power revision
+--------------
+
+Sign-off puts the metal-change database at 78.6 mW over the workload's steady window,
+62.9 mW of it in the twelve macros. The macro's Liberty charges 1.345 pJ on every edge
+of ``rclk`` and ``wclk``, enabled or not, which is 2.15 mW a pin at 800 MHz and
+51.6 mW for the 24 pins, and both pins took the free-running ``clk``. In the steady
+window each issue lane reads one bank of its copy, so six of the twelve read ports are
+idle on every cycle, and with no traffic all 24 ports are. The power revision,
+``sphene_sch_lp``, gates those clocks. It is a new implementation of the metal-change
+database's function (single-issue and ``DRAIN``) at 800 MHz and the final figures, in
+the same outline, pins and pin order, with spare groups. The six released databases
+and their scripts stay as they are.
+
+Sources and gates
+~~~~~~~~~~~~~~~~~
+
+The RTL changes only as ``eco/clock_gating.patch``, applied after the single-issue and
+``DRAIN`` patches to copies under ``build/lp/src`` (``make lp-src``). Make refuses the
+copy if the patch touches any path outside ``rtl/``, so the model, testbench and cases
+are those of the twice-patched sources and judge the new RTL. Every gate goes through
+the clock gate wrapper with ``scan_en`` as its test enable.
+
+==========================  =====  ===========================================  ===============================================
+Gates                       Count  Enable                                       Why the held value is never needed
+==========================  =====  ===========================================  ===============================================
+macro read clock            12     the macro's read enable register             the macro holds ``rdata_out`` while disabled
+macro write clock           12     the macro's write enable register            the macro writes nothing while disabled
+dependence matrix rows      48     a write of the row, or any column clear      the bits reload their own value otherwise
+age matrix rows             47     a write of the row's entry or a higher one   the bits reload their own value otherwise
+==========================  =====  ===========================================  ===============================================
+
+- The read and write enables are the falling-edge registers that the macros already
+  take. They load on every cycle and are never gated or held, so each gate's enable
+  path is half a cycle from a register and the pick loop gains no load. A held write
+  enable would keep the last insert's ports open through an idle window.
+- The two clocks of one macro now come from different gates. A row is never read and
+  written at one edge, since an entry is read three edges after its insert at the
+  earliest and is free before it is written again. An assertion in
+  ``sphene_sch_payload_ram``, left out of synthesis, fires if it happens.
+- The matrix bits keep their next-state logic, so a gated edge holds exactly the value
+  that a free edge would load, and no register that software reads changes its
+  behaviour. The age matrix's last row holds no pair and has no gate.
+- The 276 falling-edge write data registers of the payload load on every cycle and
+  were not gated. By the project's own power script they draw 0.44 mW in the steady
+  window of the metal-change database, where their outputs toggle at 337 MHz, so a
+  gate would save little there (``runs/2026-12-23-power-baseline.rst``). A gate on the
+  falling edge would also need a wrapper on the inverted clock, which the scan stitch,
+  ordering falling-edge flops by their cell, does not yet take.
+
+Layout
+~~~~~~
+
+``make lp`` runs synthesis and every layout stage in ``build/lp`` with the final-figure
+constraints and ``flow/lp/settings.tcl``, and ``make lp-spare`` adds the spare groups of
+release 1.5 in ``build/lp/spare``. The outline, rows, pins, pin order, macro places and
+orientations, the matrix region and the grid with multi-cut macro via stacks are those
+of release 1.3, and ``make lp-reference-check`` compares them with the base's placed
+DEF.
+
+- Placement puts each macro gate on its macro's clock pin, and legalization takes it to
+  the nearest free site. The gated macro clocks arrive up to 40 ps (SS) after the
+  payload input registers and 57 ps after the issue registers, which sign-off times. The clock tree stage sizes it to ``ICGx8DC``, since a macro
+  clock pin loads 25 fF and the wrapper's ``ICGx1`` gives about 268 ps of transition
+  there at SS, and hangs its clock pin on a leaf buffer of its own on the register
+  tree. ``make lp-macro-clock`` reports the arrival at each macro clock pin against
+  the payload input registers and the issue registers of that macro.
+- The row gates put the matrix flops one level deeper than the cleared bits that feed
+  them. Hold repair after the tree buffered those bits' trunks, which lie on the pick
+  loop, and in the first run legalization then undid 41 ps of the setup repair after
+  the tree, leaving +28.9 ps at routing. The revision therefore repairs setup again on
+  the legal places, with setup margins of 15 ps at placement, 20 ps after the tree and
+  30 ps at routing. Sign-off reads +51.9 ps of setup and +3.3 ps of hold on the
+  database with spares, against +55.9 and +3.7 ps for the integration database
+  (``runs/2026-12-23-lp-implementation.rst``).
+- Repair after the tree removed port buffers of the APB address inputs that lie on no
+  critical path, so the revision keeps them (``port_buffers_kept``).
+- The spare stage runs with its released rules on the routed revision. Its start
+  database, folder and equivalence reference are make variables whose defaults are the
+  released ones. Its leaf rule rejects every leaf behind a clock gate, the 24 gated
+  macro clocks and the 95 row clocks included, and it reports how many it rejected.
+
+Power
+~~~~~
+
+Six idle read ports at 2.15 mW predicted about 65.7 mW over the steady window, and
+sign-off reads 66.46 mW against the locked goal of 68.0 mW. The macros fell by
+12.9 mW, the registers by 0.7 mW, and the 119 gates and their leaves added 1.2 mW to
+the clock tree (``runs/2026-12-23-lp-signoff.rst``). With no traffic every port and
+every row is idle, so the idle window gains far more. The project's own script
+measures both windows on both databases at sign-off's corner, parasitics and macro
+assumption (``make power-baseline``, ``make lp-power``, and
+``runs/2026-12-23-power-baseline.rst`` and ``runs/2026-12-23-lp-power.rst`` for the
+figures). The power rests on the macro's typical-only view and is an estimate.
+
+Proof
+~~~~~
+
+Sign-off compares the routed netlist with a resynthesis of the thrice-patched RTL.
+``make lp-gating-eq`` proves that RTL equal to the twice-patched RTL with ``scan_en``
+and ``test_mode`` at 0 and the enable of every new gate wrapper tied high, so the gates
+are the only change (tools/README.rst). The first high phase of ``clk`` after power-up,
+which a gate's unknown latch may hold back, is outside that proof. Both resets are
+asserted at power-up, and the gates' latches resolve in the first low phase of ``clk``.
+
 Configurations and modes
 ------------------------
 
@@ -537,6 +643,7 @@ Configuration          Database                             Limits
 ``sphene_sch_900``     900 MHz grade, ``build/g900``         final figures at 1.111 ns
 ``sphene_sch_spare``   spare cells, ``build/spare``          final figures (10 ps, 220 ps)
 ``sphene_sch_metal``   metal-only change, ``build/metal``    final figures (10 ps, 220 ps)
+``sphene_sch_lp``      power revision, ``build/lp/spare``    final figures, power goal 68 mW
 =====================  ===================================  ==================================
 
 Each configuration is signed off in the three modes of the Test section, ``func``,

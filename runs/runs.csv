@@ -47,3 +47,7 @@ spare-1,b931748,48,spare cells,+55.9,0,+3.7,0,0,7465.0,53419,32 groups of 16 spa
 metal-1,c1f8a04,48,metal-only DRAIN,+55.9,0,+3.7,0,0,7465.0,53419,17 spares reconnected, 29 nets rerouted (547.4 um) with every other net held as special wiring; 0 cells added/removed/moved/resized; held proof fails at apb_prdata[5] with only the stages held
 release-1.5,f6bdeb0,48,make signoff --release,+55.9,0,+3.7,0,0,7465.0,53419,clean checkout: all six configurations SIGNOFF PASS --release (30/31/31/30/31/32 passed; faults 4/4/5/4/5/4); every own check and view check passed; 3 h 20 min; fourteen release 1.4 files bit for bit
 ci-1.5,f6bdeb0,48,.ci/run,,,,,,,,empty HOME; passed in 940 s beside the release run
+lp-1,pre-149b103,48,power revision routed,+28.9,0,+5.3,0,0,7825.5,56756,flow figures; base repair settings; worst paths from the cleared registers through two or three hold buffers on their trunks; legalization took the tree's setup repair from +48.7 to +7.6 ps
+lp-2,149b103,48,power revision routed,+35.8,0,+3.6,0,0,7914.9,57538,legal_repair and setup margins 15/20/20 ps; trial sign-off of the routed DEF +50.5 ps / +2.2 ps; with spares SIGNOFF PASS at +42.7 ps / +1.6 ps and 66.43 mW; first spare database failed the reach by 0.11 um until the anchor limit took 10 um
+lp-3,pre-ab270c8,48,power revision routed,+61.4,0,+1.4,0,0,7953.9,58009,routing margin 40 ps; hold at FF fell to +1.4 ps and 471 more cells; not taken further
+lp-4,ab270c8,48,power revision with spares,+51.9,0,+3.3,0,0,7972.4,57975,routing margin 30 ps; flow +48.7 ps routed; 513 spares in 32 groups; sign-off at 0f67b46 SIGNOFF PASS (29 passed; faults 5 of 5) with 66.46 mW against 78.63 mW
