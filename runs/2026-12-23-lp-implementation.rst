@@ -9,6 +9,18 @@ folders of their own (``make lp LP_DIR=build/lp-t2``) or in ``build/lp``. A rebu
 lp-2 in ``build/lp`` gave the same routed DEF and netlist hashes as its trial, so the
 runs repeat exactly at 8 threads. lp-4 is the revision as committed.
 
+Released databases
+------------------
+
+The shared scripts changed for the revision (``flow/cts.tcl``, ``flow/place.tcl``,
+``flow/settings.tcl``, ``eco/spare.tcl``, ``eco/spare.mk``) keep the released behaviour
+at their defaults. Before the revision was built, a copy of the working tree rebuilt
+the six released databases into an empty folder with ``make all eco eco-gds
+eco2-synth eco2 eco2-gds spare spare-gds metal-src metal-synth metal metal-gds`` and
+``make g900 g900-design``. All 21 files of the release 1.4 and 1.5 records came out
+with their recorded hashes, and the spare database again after the anchor limit
+became a variable. No sign-off ran on those rebuilds.
+
 Runs
 ----
 

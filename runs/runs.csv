@@ -51,3 +51,4 @@ lp-1,pre-149b103,48,power revision routed,+28.9,0,+5.3,0,0,7825.5,56756,flow fig
 lp-2,149b103,48,power revision routed,+35.8,0,+3.6,0,0,7914.9,57538,legal_repair and setup margins 15/20/20 ps; trial sign-off of the routed DEF +50.5 ps / +2.2 ps; with spares SIGNOFF PASS at +42.7 ps / +1.6 ps and 66.43 mW; first spare database failed the reach by 0.11 um until the anchor limit took 10 um
 lp-3,pre-ab270c8,48,power revision routed,+61.4,0,+1.4,0,0,7953.9,58009,routing margin 40 ps; hold at FF fell to +1.4 ps and 471 more cells; not taken further
 lp-4,ab270c8,48,power revision with spares,+51.9,0,+3.3,0,0,7972.4,57975,routing margin 30 ps; flow +48.7 ps routed; 513 spares in 32 groups; sign-off at 0f67b46 SIGNOFF PASS (29 passed; faults 5 of 5) with 66.46 mW against 78.63 mW
+ci-lp,8dc4d60,48,.ci/run,,,,,,,,empty HOME; passed in 1521 s beside a four-thread simulation build; an earlier run on 0f67b46 beside the revision's sign-off and spare checks passed in 2014 s
