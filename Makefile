@@ -81,6 +81,7 @@ include flow/views.mk
 # OWN CHECKS
 # Scan shift, unknown control outputs, SLVT share and hold-buffer share.
 include checks/checks.mk
+include checks/power.mk
 
 # ECO
 # The ECO to the final figures runs on a copy of the routed base (eco/eco.mk).
