@@ -273,7 +273,7 @@ layout run that covers it.
      - The read and write enable registers load on every cycle and are never gated
        or held.
      - the idle power figure of ``make lp-power``
-       (``runs/2026-12-23-power-baseline.rst``, ``runs/2026-12-23-lp-signoff.rst``),
+       (``runs/2026-12-23-lp-power.rst``, ``runs/2026-12-23-lp-signoff.rst``),
        and the same-row assertion in the payload RTL, which the bench runs, with its
        fire test ``make payload-assert-check``
    * - R26

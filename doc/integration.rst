@@ -11,15 +11,21 @@ what it gets.
 Databases
 ---------
 
-We hand over six routed databases with the same outline, pins and pin order. The one to
-integrate now is the metal-change database, ``sphene_sch_metal``. It holds the
-spare database's base layers unchanged, so the base-layer masks of the two are the same,
-and adds ``CLASS_EN`` bit 5 (``DRAIN``, *Sphene-SCH interface*, section Drain) in the
-metal layers. The spare database, ``sphene_sch_spare``, is the single-issue database of
-release 1.2 with 32 groups of spare cells added as an all-layer change, and is the
-base-layer tape-out point. It behaves as the single-issue database at the ports and
-reads bit 5 as 0. Both meet the final figures of the specification (hold uncertainty
-10 ps, maximum transition 220 ps).
+We hand over seven routed databases with the same outline, pins and pin order. For the
+current base layers, the one to integrate is the metal-change database,
+``sphene_sch_metal``. It holds the spare database's base layers unchanged, so the
+base-layer masks of the two are the same, and adds ``CLASS_EN`` bit 5 (``DRAIN``,
+*Sphene-SCH interface*, section Drain) in the metal layers. The spare database,
+``sphene_sch_spare``, is the single-issue database of release 1.2 with 32 groups of
+spare cells added as an all-layer change, and is the base-layer tape-out point. It
+behaves as the single-issue database at the ports and reads bit 5 as 0. Both meet the
+final figures of the specification (hold uncertainty 10 ps, maximum transition
+220 ps).
+
+For the next tape-out, which makes new base layers, the one to integrate is the power
+revision, ``sphene_sch_lp`` (Power revision below). It has the metal-change database's
+function with the payload macro clocks and the matrix rows gated, and draws less power,
+but it is a new implementation, so none of its masks is shared with the released ones.
 
 The single-issue database of release 1.2 is the final-figure ECO database with
 ``CLASS_EN`` bit 4 (``SINGLE_ISSUE``, *Sphene-SCH interface*, section Single-issue mode)
@@ -145,12 +151,46 @@ What differs for the top:
 Its sign-off configuration is ``signoff/sphene_sch_900.toml``, and its views are written
 by ``make views-g900`` into ``build/views/g900``.
 
+Power revision
+~~~~~~~~~~~~~~
+
+The power revision has the function of the metal-change database, ``CLASS_EN`` bits 4
+and 5 included, and the same outline, pins, pin order, supply pins, layers and macro
+places, so it drops into the same place. Its RTL is the twice-patched RTL with
+``eco/clock_gating.patch`` applied. Each macro's read and write clocks come through a
+clock gate beside the macro, enabled by the port's own enable, and each row of the
+dependence and age matrices has a clock gate. Every port and every register that
+software reads behaves on every ``clk`` edge as in the metal-change database.
+
+============  ==============================  ===============================  ===================================
+Database      Built by                        Constraints                      Database and GDS
+============  ==============================  ===============================  ===================================
+power         ``make lp``, then ``make        ``build/eco/constraints/*.sdc``  ``build/lp/spare/15_spare.odb``,
+revision      lp-spare``                                                       ``build/lp/spare/sphene_sch.gds``
+============  ==============================  ===============================  ===================================
+
+What differs for the top:
+
+- Power over the workload's steady window is 66.5 mW at sign-off, against 78.6 mW,
+  and 14.2 mW with no traffic, against 70.2 mW (``runs/2026-12-23-lp-power.rst``).
+  These rest on the macro's typical-only view and are estimates.
+- The macro clock pins are clocked through their gates, up to 40 ps later than the
+  payload input registers at SS (``make lp-macro-clock``). The top sees only the
+  block's ``clk`` pin, whose insertion delay is in the views.
+- The scan chains hold 7,824 flops in another order, with the revision's own 32
+  spare groups. Test patterns come from ``build/lp/spare/15_spare_chains.tsv``, and
+  the spare map from ``build/lp/spare/15_spare_groups.tsv``. The gates' test enable is
+  ``scan_en``, so every gated clock runs during shift.
+
+Its sign-off configuration is ``signoff/sphene_sch_lp.toml``, and its views are written
+by ``make views-lp`` into ``build/views/lp``.
+
 Views
 -----
 
-``make views views-eco2 views-spare views-metal`` writes the views of the 800 MHz
-databases into ``build/views/base``, ``eco``, ``eco2``, ``spare`` and ``metal``, and
-``make views-NAME`` writes one set. It never starts a
+``make views views-eco2 views-spare views-metal views-lp`` writes the views of the
+800 MHz databases into ``build/views/base``, ``eco``, ``eco2``, ``spare``, ``metal``
+and ``lp``, and ``make views-NAME`` writes one set. It never starts a
 layout run, so the database must be built first.
 
 ===============  ==============================================  ===========================
@@ -177,8 +217,8 @@ The models are at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Ea
 is written in a session of its own from ``func.sdc`` less its ``set_driving_cell``
 line, because the model would otherwise count the clock port's driver into every
 arc. Each set is compared with the block at 120 setup, hold and clock-to-output
-figures over the three corners, and agrees within 0.7 ps for both databases (the
-target fails beyond 5 ps). ``make views`` also checks the ports of every view
+figures over the three corners, and agrees within 0.7 ps for both databases, and
+within 0.94 ps for the power revision (the target fails beyond 5 ps). ``make views`` also checks the ports of every view
 against the RTL, the outline against the DEF and the pin sides and order against
 ``pins/``.
 
@@ -328,6 +368,7 @@ Database  Static drop, worst rail                  Limit  Run
 base      2.32%                                    2.5%   ``runs/2026-12-21-signoff-base.rst``
 ECO       2.32%                                    2.5%   ``runs/2026-12-21-eco-signoff.rst``
 900 MHz   1.44%, multi-cut macro stacks            2.5%   ``runs/2026-12-22-g900-grid.rst``
+revision  1.06%, multi-cut macro stacks            2.5%   ``runs/2026-12-23-lp-signoff.rst``
 ========  =======================================  =====  ======================================
 
 The drop is computed with each macro at its Liberty's internal power plus the

@@ -572,7 +572,7 @@ age matrix rows             47     a write of the row's entry or a higher one   
 - The 276 falling-edge write data registers of the payload load on every cycle and
   were not gated. By the project's own power script they draw 0.44 mW in the steady
   window of the metal-change database, where their outputs toggle at 337 MHz, so a
-  gate would save little there (``runs/2026-12-23-power-baseline.rst``). A gate on the
+  gate would save little there (``runs/2026-12-23-lp-power.rst``). A gate on the
   falling edge would also need a wrapper on the inverted clock, which the scan stitch,
   ordering falling-edge flops by their cell, does not yet take.
 
@@ -618,7 +618,7 @@ the clock tree (``runs/2026-12-23-lp-signoff.rst``). With no traffic every port 
 every row is idle, so the idle window gains far more. The project's own script
 measures both windows on both databases at sign-off's corner, parasitics and macro
 assumption (``make power-baseline``, ``make lp-power``, and
-``runs/2026-12-23-power-baseline.rst`` and ``runs/2026-12-23-lp-power.rst`` for the
+``runs/2026-12-23-lp-power.rst`` and ``runs/2026-12-23-lp-power.rst`` for the
 figures). The power rests on the macro's typical-only view and is an estimate.
 
 Proof
