@@ -43,7 +43,7 @@ Port                   Dir  Width  Use
 ``wb_mem_tag``         in   6      entry of the load that completed
 ``wb_sfu_valid``       in   1      an SFU writeback tag is present
 ``wb_sfu_tag``         in   6      entry of the transcendental that completed
-``cr_return``          in   4      one pulse returns one credit of that class
+``cr_return``          in   4      one credit of that class for each edge that samples it high
 ``apb_psel``           in   1      APB select
 ``apb_penable``        in   1      APB access phase
 ``apb_pwrite``         in   1      APB write
@@ -98,7 +98,9 @@ Decode lanes
 ------------
 
 A lane transfers at a rising edge of ``clk`` where its valid and ready are both
-high. The decode column must hold valid and the instruction until then.
+high. The decode column must hold valid and the instruction until then. A core
+reset cancels the offers, so the decode column may drop ``dec*_valid`` while
+``rst_n`` is low.
 
 - Lane 0 carries the older instruction of a pair. ``dec1_ready`` is never high
   without ``dec0_ready``.
@@ -106,8 +108,11 @@ high. The decode column must hold valid and the instruction until then.
   free in the cycle that ends at T, less those that the lanes ready at T would
   take, whether they transfer or not. ``dec0_ready`` is then high when at least one
   entry is left, and ``dec1_ready`` when an even and an odd entry are left. With
-  exactly one even and one odd entry free and an idle decode column,
-  ``dec1_ready`` is high every other cycle.
+  exactly one even and one odd entry free and an idle decode column, both readies
+  are high every other cycle if both were high, and ``dec0_ready`` stays high with
+  ``dec1_ready`` low if ``dec0_ready`` alone was. A lone instruction on lane 1 needs
+  ``dec1_ready``, so while ``dec0_ready`` alone is high it waits until two even
+  entries are free.
 - A transfer at edge T takes the lowest-numbered free entries of the cycle that
   ends at T. A pair takes the even entry on lane 0 and the odd entry on lane 1. A
   lone instruction on either lane takes the even entry if one is free and the odd
@@ -182,8 +187,8 @@ Release
 Credits
 -------
 
-Each class has a credit count, ``CLASS_CREDITS`` after core reset. A pulse on
-``cr_return[c]`` sampled at edge T adds one credit at edge T + 1. The count falls
+Each class has a credit count, ``CLASS_CREDITS`` after core reset. Each ``clk``
+edge that samples ``cr_return[c]`` high adds one credit at the next edge. The count falls
 by one at each grant edge of its class. At an edge with both, the count is
 unchanged. A return that would take the count above ``CLASS_CREDITS`` is dropped
 and counted in ``CREDIT_OVERFLOW``.
@@ -212,7 +217,8 @@ Where requests meet
    * - an APB access during core reset
      - counter reads and writes end with ``apb_pslverr``, ``CLASS_EN`` works
    * - core reset asserting during a counter read
-     - the read ends with ``apb_pslverr``
+     - the read ends with ``apb_pslverr``, unless its ``apb_pready`` rises by the
+       second ``pclk`` edge after ``rst_n`` falls
    * - an APB access during APB reset
      - no access completes. ``apb_pready`` stays low
 
@@ -233,10 +239,19 @@ bypassed and the reset ports drive the domains directly.
   ``CLASS_EN`` keeps its value. ``dec*_ready`` is first high in the cycle after
   the third ``clk`` edge that samples ``rst_n`` high, and a transfer can complete
   at the next edge.
-- Core reset is seen on the APB side through its own synchronizer, so a counter
-  read that starts within two ``pclk`` edges after ``rst_n`` rises still ends with
-  ``apb_pslverr``. A counter read whose ``apb_pready`` edge came before core reset
-  asserted completes normally with the value from before the reset.
+- The writeback and credit ports, like the decode lanes, take returns from the
+  third ``clk`` edge that samples ``rst_n`` high. Earlier returns are ignored and
+  not counted.
+- Core reset reaches the APB side through its own reset synchronizer and then a
+  two-flop synchronizer, both bypassed in ``test_mode``, so every APB register
+  decides on one sampled value. It is
+  seen on the APB side at the ``pclk`` edges from the third after ``rst_n`` falls to
+  the fourth after ``rst_n`` rises, one edge later where ``rst_n`` changes just
+  before an edge. A counter read whose ``apb_pready`` rises by the second ``pclk``
+  edge after ``rst_n`` falls completes normally with the value from before the
+  reset. Any other counter read in progress ends with ``apb_pslverr`` at the fourth
+  ``pclk`` edge after ``rst_n`` falls, and a counter read that starts within four
+  ``pclk`` edges after ``rst_n`` rises ends with ``apb_pslverr`` too.
 - APB reset alone (``presetn`` low): ``apb_pready``, ``apb_prdata`` and
   ``apb_pslverr`` fall at once. ``CLASS_EN``
   returns to ``0xF`` (``SINGLE_ISSUE`` to 0) and the core sees the new value
@@ -259,13 +274,15 @@ unmapped address, a write to a counter, and a counter read while core reset is
 seen on the APB side complete in the first access-phase cycle. A read of a core
 counter otherwise holds ``apb_pready`` low until a snapshot of the counter has
 crossed into the ``pclk`` domain. It completes in the fourth ``pclk`` cycle after
-its setup phase, or the fifth when it follows another counter read at once. The
+its setup phase, or the fifth when it follows another counter read at once. After
+a counter read that ended with ``apb_pslverr``, the next counter read completes in
+the fourth or fifth ``pclk`` cycle. The
 value is the count as it stood at a ``clk`` edge after the setup phase and at least
 three ``pclk`` cycles before the completing edge, because the acknowledge crosses a
-two-stage synchronizer before the value is taken. An
-access whose setup phase falls while the APB reset is being released starts at
-the first edge that sees ``apb_psel`` with no access in progress, and completes
-with wait states.
+two-stage synchronizer before the value is taken. An access whose setup phase
+falls during the APB reset or its release starts at the third ``pclk`` edge that
+samples ``presetn`` high, and then completes as if its setup phase had ended at
+that edge.
 
 =======  ===================  ======  =====  ===========================================================================================
 Offset   Name                 Access  Reset  Content
@@ -286,7 +303,9 @@ Offset   Name                 Access  Reset  Content
 ``apb_pslverr`` is low except while ``apb_pready`` completes a failed access.
 ``apb_pready`` is high for exactly one cycle of each access.
 
-The counters are 32 bits wide, wrap, and clear on core reset only. A write to a
+``ISSUE_*`` and ``DUAL_CYCLES`` count at the grant edge. ``IDLE_CYCLES`` counts a
+grant edge with no pick while an entry whose row is written is not yet picked,
+ready or not. The counters are 32 bits wide, wrap, and clear on core reset only. A write to a
 counter or any access to an unmapped address ends with ``apb_pslverr`` and changes
 nothing. Such a read returns 0. A write to ``CLASS_EN`` takes effect in the core
 within three ``clk`` cycles of its completing edge. Disabling a class holds its
@@ -298,9 +317,10 @@ Single-issue mode
 ``CLASS_EN`` bit 4, ``SINGLE_ISSUE``, limits the scheduler to one issue a cycle.
 It resets to 0 with the APB reset, reads back as written, and is exactly one
 register bit, so the value 0x1F reads back as 0x1F and bits 31:5 still read 0.
-The bit exists in the single-issue database only (``sphene_sch_eco2``, release 1.2).
-The base and the final-figure ECO database have no such register bit, ignore
-``apb_pwdata[4]`` and read bit 4 as 0.
+The bit exists in the single-issue database (``sphene_sch_eco2``, release 1.2) and
+in every database built from it: the 900 MHz grade, the spare, the metal-change and
+the power-revision databases. The base and the final-figure ECO database have no
+such register bit, ignore ``apb_pwdata[4]`` and read bit 4 as 0.
 
 While the core sees the bit at 1:
 
@@ -327,9 +347,9 @@ Drain
 -----
 
 ``CLASS_EN`` bit 5, ``DRAIN``, stops the decode lanes so that the window empties.
-It exists in the metal-change database only (``sphene_sch_metal``, release 1.5),
-which also has ``SINGLE_ISSUE``. The other databases ignore ``apb_pwdata[5]`` and
-read bit 5 as 0. ``DRAIN`` resets to 0 with the APB reset and reads back as
+It exists in the metal-change database (``sphene_sch_metal``, release 1.5) and in
+the power revision (``sphene_sch_lp``), which also have ``SINGLE_ISSUE``. The other
+databases ignore ``apb_pwdata[5]`` and read bit 5 as 0. ``DRAIN`` resets to 0 with the APB reset and reads back as
 written, so the value 0x3F reads back as 0x3F and bits 31:6 read 0.
 
 While the core sees the bit at 1, ``dec0_ready`` and ``dec1_ready`` are both low,
@@ -378,7 +398,9 @@ Test mode
 ---------
 
 With ``test_mode`` high, a clock mux moves the APB registers onto ``clk`` and the
-reset synchronizers are bypassed. With ``scan_en`` high, every register but the
+reset synchronizers are bypassed. A counter read then completes in the seventh
+``clk`` cycle after its setup phase, or the eleventh when it follows another
+counter read at once. With ``scan_en`` high, every register but the
 reset synchronizers shifts on ``clk`` in eight chains from ``scan_in[n]`` to
 ``scan_out[n]``. Clock gates pass the clock while ``scan_en`` is high. In the RTL,
 ``scan_out`` is tied low and the chains are stitched in the layout.

@@ -34,7 +34,9 @@ module sphene_sch_apb #(
 
   logic apb_clk;
   logic apb_rst;
-  logic core_rst_apb;  // core reset seen in the APB domain
+  logic core_rst_apb;  // core reset in the APB domain, asserted asynchronously
+  logic core_rst_sampled;  // the same after a two-flop synchronizer
+  logic core_rst_seen;  // core reset as the counter reads take it
 
   logic        class_en_access;
   logic        counter_access;
@@ -80,6 +82,22 @@ module sphene_sch_apb #(
       .rst      (core_rst_apb)
   );
 
+  // Core reset asserts at any time, so the registers that decide on it take it only
+  // through a two-flop synchronizer, and all of them see one value at each edge. In
+  // test_mode the reset synchronizers are bypassed and rst_n is timed as an input.
+  sphene_sch_sync u_core_reset_qual (
+      .clk(apb_clk),
+      .d  (core_rst_apb),
+      .q  (core_rst_sampled)
+  );
+
+  sphene_sch_test_mux u_core_reset_qual_bypass (
+      .functional(core_rst_sampled),
+      .test      (core_rst_apb),
+      .test_mode (test_mode),
+      .selected  (core_rst_seen)
+  );
+
   // ADDRESS DECODE
   assign class_en_access = apb_paddr == ClassEnAddress;
   assign counter_access = apb_paddr >= CounterBase && apb_paddr <= CounterLast && apb_paddr[1:0] == 2'b00;
@@ -89,11 +107,11 @@ module sphene_sch_apb #(
   // An access starts at the first selected edge, not only in the setup phase, so that
   // one whose setup phase fell inside APB reset still completes after the release.
   assign start = apb_psel && !access_active;
-  assign counter_read_start = start && counter_access && !apb_pwrite && !core_rst_apb;
+  assign counter_read_start = start && counter_access && !apb_pwrite && !core_rst_seen;
   assign immediate_done = start && !counter_read_start;
 
-  assign snapshot_taken = read_pending && snapshot_request && snapshot_ack_apb && !core_rst_apb;
-  assign snapshot_failed = read_pending && core_rst_apb;
+  assign snapshot_taken = read_pending && snapshot_request && snapshot_ack_apb && !core_rst_seen;
+  assign snapshot_failed = read_pending && core_rst_seen;
 
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
@@ -122,7 +140,7 @@ module sphene_sch_apb #(
       snapshot_request <= 1'b0;
     end else if (snapshot_taken || snapshot_failed) begin
       snapshot_request <= 1'b0;
-    end else if ((counter_read_start || read_pending) && !snapshot_ack_apb && !core_rst_apb) begin
+    end else if ((counter_read_start || read_pending) && !snapshot_ack_apb && !core_rst_seen) begin
       snapshot_request <= 1'b1;
     end
   end

@@ -153,7 +153,9 @@ module sphene_sch_lane_input
       .gated_clk  (lane1_clk)
   );
 
-  // A pair takes the even entry on lane 0 and the odd one on lane 1.
+  // A pair takes the even entry on lane 0 and the odd one on lane 1. Lane 1 loads only
+  // on a transfer, which core reset stops at its clock gate, so the choice reads lane
+  // 0's offer without the reset, and no register here takes core reset as data.
   always_ff @(posedge lane0_clk) begin
     lane0_instr <= dec0_instr;
     lane0_warp <= dec0_warp;
@@ -163,7 +165,7 @@ module sphene_sch_lane_input
   always_ff @(posedge lane1_clk) begin
     lane1_instr <= dec1_instr;
     lane1_warp <= dec1_warp;
-    lane1_entry <= transfer0 ? {lowest_odd, 1'b1} : lone_entry;
+    lane1_entry <= dec0_valid && ready0_reg ? {lowest_odd, 1'b1} : lone_entry;
   end
 
   assign lane_instr = {lane1_instr, lane0_instr};
