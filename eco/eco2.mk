@@ -1,7 +1,10 @@
 # SINGLE-ISSUE MODE
-# A functional ECO on the routed database of the final-figure ECO. The RTL, model,
-# testbench and their design file change only as eco/single_issue.patch, which is
-# applied to copies under $(ECO2_SRC); the sources at the top stay as released.
+# The single-issue database, implemented afresh from synthesis to GDS at 800 MHz and
+# the final figures, in the outline, pins and pin order of release 1.2. The RTL,
+# model, testbench and their design file change only as eco/single_issue.patch, which
+# is applied to copies under $(ECO2_SRC); the sources at the top stay as they are.
+# The functional ECO on the final-figure ECO database that made this database before
+# the core-reset synchronizer (eco/eco2.tcl) is no longer part of the build.
 ECO2_DIR := $(BUILD)/eco2
 ECO2_SRC := $(ECO2_DIR)/src
 ECO2_PATCH := eco/single_issue.patch
@@ -28,49 +31,38 @@ eco2-src: $(ECO2_SRC)/design.json
 # The patch adds no file, so the patched RTL has the same files as the released one.
 ECO2_RTL_FILES := $(addprefix $(ECO2_SRC)/tree/,$(RTL_FILES))
 
-# RESYNTHESIS
-# Sign-off's equivalence compares the ECO netlist with a synthesis of the patched RTL.
+# SYNTHESIS AND LAYOUT
+# Synthesis and every layout stage run in a make of their own with the database's
+# folder, the final-figure constraints and its settings file.
+ECO2_SETTINGS := flow/eco2/settings.tcl
 ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
 ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/$(TOP).v
+ECO2_LAYOUT_DIR := $(ECO2_DIR)/layout
+ECO2_PLACED_DEF := $(ECO2_LAYOUT_DIR)/9_stitch.def
+ECO2_DATABASE := $(ECO2_LAYOUT_DIR)/12_finish.odb
+ECO2_ROUTED_DEF := $(ECO2_LAYOUT_DIR)/12_finish.def
+ECO2_NETLIST := $(ECO2_LAYOUT_DIR)/12_finish.v
+ECO2_GDS := $(ECO2_LAYOUT_DIR)/$(TOP).gds
+ECO2_MAKE = $(MAKE) SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(ECO2_RTL_FILES)" SYNTH_SDC=$(ECO_SDC_DIR)/func.sdc \
+	LAYOUT_DIR=$(ECO2_LAYOUT_DIR) LAYOUT_FUNC_SDC=$(ECO_SDC_DIR)/func.sdc LAYOUT_SHIFT_SDC=$(ECO_SDC_DIR)/shift.sdc \
+	LAYOUT_CAPTURE_SDC=$(ECO_SDC_DIR)/capture.sdc GRADE_SETTINGS=$(ECO2_SETTINGS) \
+	CHECK_DIR=$(ECO2_DIR)/checks EQ_DIR=$(BUILD)/eq-eco2
 
-.PHONY: eco2-synth
-eco2-synth: eco2-src
-	$(MAKE) synth SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(ECO2_RTL_FILES)"
+.PHONY: eco2-synth eco2-place eco2-route eco2 eco2-gds
 
-# ECO STAGE
-# The script runs on a copy of the final-figure ECO database, with its constraints.
-ECO2_DATABASE := $(ECO2_DIR)/14_eco2.odb
-ECO2_ROUTED_DEF := $(ECO2_DIR)/14_eco2.def
-ECO2_NETLIST := $(ECO2_DIR)/14_eco2.v
-ECO2_CHAINS := $(ECO2_DIR)/14_eco2_chains.tsv
-ECO2_GDS := $(ECO2_DIR)/$(TOP).gds
-ECO2_PICTURE := $(ECO2_DIR)/$(TOP)_routed.png
-ECO2_ENV = env FLOW_HOME=$(FLOW_HOME) NETLIST=$(ECO_NETLIST) LAYOUT_DIR=$(ECO2_DIR) PIN_DIR=pins \
-	FUNC_SDC=$(ECO_SDC_DIR)/func.sdc SHIFT_SDC=$(ECO_SDC_DIR)/shift.sdc
-ECO2_INPUTS := eco/eco2.tcl $(LAYOUT_COMMON) $(ECO_ROUTED_DEF) $(ECO_SDC)
+eco2-synth: eco2-src $(ECO_SDC)
+	$(ECO2_MAKE) synth
 
-.PHONY: eco2 eco2-gds
+eco2-place: eco2-synth
+	$(ECO2_MAKE) place
 
-$(ECO2_DIR)/14_eco2.sha: FORCE $(ECO_DATABASE) $(ECO_SDC)
-	$(call stamp,$@,$(ECO2_INPUTS),$(PNR_VERSION) $(PNR))
+eco2-route: eco2-place
+	$(ECO2_MAKE) picture route congestion-picture
 
-$(ECO2_DATABASE): $(ECO2_DIR)/14_eco2.sha
-	@rm -f $@
-	cp $(ECO_DATABASE) $(ECO2_DIR)/13_eco.odb
-	$(ECO2_ENV) $(PNR) eco/eco2.tcl > $(ECO2_DIR)/14_eco2.log 2>&1 || { tail -n 40 $(ECO2_DIR)/14_eco2.log; exit 1; }
-	@grep -h "^eco2:" $(ECO2_DIR)/14_eco2.log
+eco2: eco2-route
 
-$(ECO2_ROUTED_DEF) $(ECO2_NETLIST) $(ECO2_CHAINS): $(ECO2_DATABASE)
-
-eco2: $(ECO2_DATABASE)
-
-# GDS
-$(ECO2_GDS) $(ECO2_PICTURE) &: $(ECO2_ROUTED_DEF) flow/gds.py flow/settings.tcl
-	env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py --def $(ECO2_ROUTED_DEF) \
-		--top $(TOP) --out $(ECO2_GDS) --picture $(ECO2_PICTURE) > $(ECO2_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO2_DIR)/gds.log; exit 1; }
-	@grep -h "^gds:" $(ECO2_DIR)/gds.log
-
-eco2-gds: $(ECO2_GDS)
+eco2-gds: eco2
+	$(ECO2_MAKE) gds
 
 # EQUIVALENCE WITH THE PATCHED RTL
 # The routed netlist against the patched RTL, as the released netlists are proved
@@ -95,21 +87,6 @@ $(HELD_NETLIST): $(ECO2_NETLIST) eco/hold_net.py
 
 include tools/eq_held.mk
 
-# NEW PATHS
-# Clock arrival of the new flops against their siblings, the worst paths through
-# every new cell in each mode, and the transitions on their nets, at SS and FF.
-ECO2_REPORT_DIR := $(ECO2_DIR)/reports
-
-$(ECO2_REPORT_DIR)/new_paths_%.tsv: $(ECO2_DATABASE) eco/eco2_report.tcl $(LAYOUT_COMMON) $(ECO_SDC)
-	@mkdir -p $(@D)
-	$(ECO2_ENV) DATABASE=$(ECO2_DATABASE) SDC_DIR=$(ECO_SDC_DIR) CORNER=$(word 1,$(subst _, ,$*)) \
-		MODE=$(word 2,$(subst _, ,$*)) REPORT=$@ \
-		$(PNR) eco/eco2_report.tcl > $(ECO2_REPORT_DIR)/new_paths_$*.log 2>&1 || { tail -n 20 $(ECO2_REPORT_DIR)/new_paths_$*.log; exit 1; }
-	@grep -h "^eco2 report:" $(ECO2_REPORT_DIR)/new_paths_$*.log
-
-.PHONY: eco2-report
-eco2-report: $(foreach corner,slow fast,$(foreach mode,func shift capture,$(ECO2_REPORT_DIR)/new_paths_$(corner)_$(mode).tsv))
-
 # UNKNOWN OUTPUTS ON THE PATCHED RTL
 # The four-state run from reset on the patched sources. Its bench writes noise into
 # the spare CLASS_EN bits, which sets the single-issue bit at random.
@@ -118,46 +95,34 @@ eco2-xprop: eco2-src
 	$(MAKE) xprop RTL_FILES="$(ECO2_RTL_FILES)" CHECK_DIR=$(ECO2_DIR)/checks
 
 # OWN CHECKS OF THE SINGLE-ISSUE DATABASE
-# Touched instances against the ECO database, both equivalence proofs, unknown outputs
-# of the patched RTL, scan shift and capture through the new netlist, the capture timing by class, the SLVT and
-# hold-buffer shares, the floorplan and scan targets and the new paths.
-ECO2_HOLD_PATTERN := hold[0-9]+|eco_hold[0-9]+|eco2_hold[0-9]*
-
-.PHONY: eco2-touch eco2-floorplan-check eco2-checks
-
-eco2-touch: $(ECO_ROUTED_DEF) $(ECO2_ROUTED_DEF)
-	python3 checks/eco_touch.py $(ECO_ROUTED_DEF) $(ECO2_ROUTED_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
-		--limit $(ECO_TOUCH_LIMIT) --max-untouched-moved 0
+# The equivalence proof with the patched RTL and the one with the bit clear, unknown
+# outputs of the patched RTL and the routed netlist, scan shift and capture, the
+# capture timing by class, the SLVT and hold-buffer shares, the floorplan and scan
+# targets, the released outline, macros and pins, and the reset use of the netlist.
+.PHONY: eco2-floorplan-check eco2-reference-check eco2-checks
 
 eco2-floorplan-check: $(ECO2_ROUTED_DEF)
 	python3 checks/floorplan_check.py --def $(ECO2_ROUTED_DEF)
 
+eco2-reference-check: $(ECO2_ROUTED_DEF)
+	env GRADE_SETTINGS=$(ECO2_SETTINGS) FLOW_HOME=$(FLOW_HOME) python3 checks/floorplan_check.py \
+		--floorplan $(ECO2_LAYOUT_DIR)/1_floorplan.def --def $(ECO2_ROUTED_DEF) --reference $(PLACED_DEF)
+
 $(eval $(call capture_report,eco2,$(ECO2_DATABASE),$(ECO_SDC_DIR)/func.sdc,$(ECO_SDC_DIR)/capture.sdc,$(ECO2_DIR)/capture))
 
 eco2-checks: $(ECO2_ROUTED_DEF) $(ECO2_NETLIST)
-	$(MAKE) eco2-touch
 	$(MAKE) eco2-eq
 	$(MAKE) eco2-xprop
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(ECO2_NETLIST) XPROP_NAME=eco2 XPROP_RTL_FILES="$(ECO2_RTL_FILES)"
 	$(MAKE) eq-held
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO2_NETLIST)
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO2_NETLIST) CHECK_DIR=$(ECO2_DIR)/checks
 	$(MAKE) scan-capture CAPTURE_NETLIST=$(ECO2_NETLIST) CAPTURE_NAME=eco2
 	$(MAKE) capture-report-eco2
 	$(MAKE) vt-share VT_DESIGN=$(ECO2_ROUTED_DEF)
-	$(MAKE) hold-share HOLD_DESIGN=$(ECO2_ROUTED_DEF) HOLD_PATTERN='$(ECO2_HOLD_PATTERN)'
-	$(MAKE) eco2-floorplan-check
-	$(MAKE) eco2-report
+	$(MAKE) hold-share HOLD_DESIGN=$(ECO2_ROUTED_DEF)
+	$(MAKE) eco2-floorplan-check eco2-reference-check
+	$(MAKE) reset-use RESET_USE_NETLIST=$(ECO2_NETLIST) RESET_USE_NAME=eco2
+	$(MAKE) bench-edges BENCH_EDGES_DESIGN=$(ECO2_SRC)/design.json BENCH_EDGES_NAME=eco2
 
 # HAND-OFF VIEWS
 $(eval $(call views,eco2,$(ECO2_DATABASE),$(ECO2_ROUTED_DEF),$(ECO2_NETLIST),$(ECO2_GDS),$(ECO_SDC_DIR)))
-
-# PICTURE OF THE ADDED CELLS
-ECO2_CELLS_PICTURE := $(ECO2_DIR)/$(TOP)_eco2_cells.png
-
-$(ECO2_CELLS_PICTURE): $(ECO2_GDS) $(ECO_ROUTED_DEF) $(ECO2_ROUTED_DEF) eco/eco2_picture.py
-	env QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) eco/eco2_picture.py --gds $(ECO2_GDS) --start-def $(ECO_ROUTED_DEF) \
-		--def $(ECO2_ROUTED_DEF) --out $@ > $(ECO2_DIR)/picture.log 2>&1 || { tail -n 20 $(ECO2_DIR)/picture.log; exit 1; }
-	@tail -n 1 $(ECO2_DIR)/picture.log
-
-.PHONY: eco2-picture
-eco2-picture: $(ECO2_CELLS_PICTURE)

@@ -125,7 +125,7 @@ proc scan_entry_pin {name} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]

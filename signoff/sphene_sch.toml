@@ -45,7 +45,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
 to = ["u_reset_sync.release_stage", "u_apb.u_core_reset_sync.release_stage"]
-reason = "core reset pin, asserted asynchronously and released through a synchronizer in each domain"
+reason = "core reset pin, asserted asynchronously and released through a synchronizer in each domain. The APB side's synchronizer output asserts asynchronously to pclk, so the counter reads take it only through the two-flop synchronizer u_apb.u_core_reset_qual; the search finds no crossing there (one clock), and make reset-use checks that no register takes a reset synchronizer's output as data"
 
 [[crossing]]
 scheme = "reset"
@@ -103,6 +103,12 @@ build = "python3 tests/faults/drop_reset.py build/layout/12_finish.v"
 command = "make xprop-netlist XPROP_NETLIST=build/layout/12_finish.v XPROP_NAME=base"
 says = "core control unknown: iss1_valid"
 needs = ["build/layout/12_finish.v"]
+
+[[fault]]
+name = "core_reset_taken_as_data"
+build = "python3 tests/faults/reset_qualifier.py rtl/sphene_sch_apb.sv"
+command = "make reset-use"
+says = "takes the reset as data"
 
 # STRUCTURE
 [[allow]]

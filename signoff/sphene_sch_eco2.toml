@@ -47,7 +47,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
 to = ["u_reset_sync.release_stage", "u_apb.u_core_reset_sync.release_stage"]
-reason = "core reset pin, asserted asynchronously and released through a synchronizer in each domain"
+reason = "core reset pin, asserted asynchronously and released through a synchronizer in each domain. The APB side's synchronizer output asserts asynchronously to pclk, so the counter reads take it only through the two-flop synchronizer u_apb.u_core_reset_qual; the search finds no crossing there (one clock), and make reset-use checks that no register takes a reset synchronizer's output as data"
 
 [[crossing]]
 scheme = "reset"
@@ -67,26 +67,15 @@ reason = "synchronized APB reset, which forces the class enables on and the sing
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into eight chains in the layout, the three single-issue flops in the ECO, and the RTL ties scan_out low"
+reason = "scan flops are swapped in and stitched into eight chains after the floorplan, and the RTL ties scan_out low"
 
 # FILES
-# The resynthesis of the patched RTL stands for the synthesized netlist.
+# The database is synthesized from the patched RTL and laid out afresh, so its own
+# synthesis is the reference.
 [files]
 synth = "build/eco2/synth/sphene_sch.v"
-def = "build/eco2/14_eco2.def"
-gds = "build/eco2/sphene_sch.gds"
-
-# FROZEN
-[frozen]
-start = "build/eco/13_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-
-# TARGETS OF THE ECO
-# At most 3% of the ECO database's instances added, removed, resized or moved.
-[[goal]]
-figure = "cells_touched"
-value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 1583
+def = "build/eco2/layout/12_finish.def"
+gds = "build/eco2/layout/sphene_sch.gds"
 
 # STRUCTURE
 [[allow]]
@@ -105,35 +94,28 @@ to_ns = "steady_end_ns"
 # Make is told (-o) not to rebuild the damaged file from its sources.
 [[fault]]
 name = "flop_beside_its_sibling"
-build = "python3 tests/faults/restitch_flop.py build/eco2/14_eco2.def --flop 'u_apb.u_class_en_sync.first_stage\\[4\\]$_SDFF_PP0_' --ahead-of 'u_apb.u_class_en_sync.second_stage\\[4\\]$_DFF_P_'"
-command = "make -o build/eco2/14_eco2.def eco2-floorplan-check"
+build = "python3 tests/faults/restitch_flop.py build/eco2/layout/12_finish.def --flop 'u_apb.u_class_en_sync.first_stage\\[4\\]$_SDFF_PP0_' --ahead-of 'u_apb.u_class_en_sync.second_stage\\[4\\]$_DFF_P_'"
+command = "make -o build/eco2/layout/12_finish.def eco2-floorplan-check"
 says = "are not balanced"
-needs = ["build/eco2/14_eco2.def", "build/layout/1_floorplan.def"]
-
-[[fault]]
-name = "moved_untouched_cell"
-build = "python3 tests/faults/move_cell.py build/eco/13_eco.def build/eco2/14_eco2.def"
-command = "make -o build/eco/13_eco.def -o build/eco2/14_eco2.def eco2-touch"
-says = "untouched cells moved: 1,"
-needs = ["build/eco/13_eco.def", "build/eco2/14_eco2.def"]
+needs = ["build/eco2/layout/12_finish.def", "build/layout/1_floorplan.def"]
 
 [[fault]]
 name = "crossed_scan_chains"
-build = "python3 tests/faults/cross_chains.py build/eco2/14_eco2.v"
-command = "make -o build/eco2/14_eco2.v scan-shift SCAN_NETLIST=build/eco2/14_eco2.v"
+build = "python3 tests/faults/cross_chains.py build/eco2/layout/12_finish.v"
+command = "make -o build/eco2/layout/12_finish.v scan-shift SCAN_NETLIST=build/eco2/layout/12_finish.v"
 says = "scan shift: FAIL"
-needs = ["build/eco2/14_eco2.v"]
+needs = ["build/eco2/layout/12_finish.v"]
 
 [[fault]]
 name = "crossed_scan_chains_in_capture"
-build = "python3 tests/faults/cross_chains.py build/eco2/14_eco2.v"
-command = "make scan-capture CAPTURE_NETLIST=build/eco2/14_eco2.v CAPTURE_NAME=eco2"
+build = "python3 tests/faults/cross_chains.py build/eco2/layout/12_finish.v"
+command = "make scan-capture CAPTURE_NETLIST=build/eco2/layout/12_finish.v CAPTURE_NAME=eco2"
 says = "scan capture: FAIL"
-needs = ["build/eco2/14_eco2.v"]
+needs = ["build/eco2/layout/12_finish.v"]
 
 [[fault]]
 name = "dropped_credit_reset"
-build = "python3 tests/faults/drop_reset.py build/eco2/14_eco2.v"
-command = "make eco2-src xprop-netlist XPROP_NETLIST=build/eco2/14_eco2.v XPROP_NAME=eco2 'XPROP_RTL_FILES=$(ECO2_RTL_FILES)'"
+build = "python3 tests/faults/drop_reset.py build/eco2/layout/12_finish.v"
+command = "make eco2-src xprop-netlist XPROP_NETLIST=build/eco2/layout/12_finish.v XPROP_NAME=eco2 'XPROP_RTL_FILES=$(ECO2_RTL_FILES)'"
 says = "core control unknown: iss1_valid"
-needs = ["build/eco2/14_eco2.v"]
+needs = ["build/eco2/layout/12_finish.v"]

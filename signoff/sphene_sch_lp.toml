@@ -50,7 +50,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
 to = ["u_reset_sync.release_stage", "u_apb.u_core_reset_sync.release_stage"]
-reason = "core reset pin, asserted asynchronously and released through a synchronizer in each domain"
+reason = "core reset pin, asserted asynchronously and released through a synchronizer in each domain. The APB side's synchronizer output asserts asynchronously to pclk, so the counter reads take it only through the two-flop synchronizer u_apb.u_core_reset_qual; the search finds no crossing there (one clock), and make reset-use checks that no register takes a reset synchronizer's output as data"
 
 [[crossing]]
 scheme = "reset"

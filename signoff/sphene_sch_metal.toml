@@ -28,18 +28,12 @@ lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
 model = ["tb/models/fakeregfile_32x46.v"]
 
 # CROSSINGS
-# The class-enable synchronizer carries the single-issue bit as its fifth bit. The
-# DRAIN bit is held by the spare flop on the APB clock and crosses through the two
-# spare flops on clk of the APB-region group.
+# The class-enable synchronizer u_apb.u_class_en_sync carries the single-issue bit as
+# its fifth bit and DRAIN as its sixth. The spare flops carry no crossing.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.class_enable", "u_apb.snapshot_request", "u_apb.u_counters.snapshot_ack"]
-reason = "class enables with the single-issue bit, snapshot request and snapshot acknowledge each pass a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["spare_g27_dff2"]
-reason = "the DRAIN bit passes the two-flop synchronizer spare_g27_dff0 and spare_g27_dff1 into clk"
+reason = "class enables with the single-issue and DRAIN bits, snapshot request and snapshot acknowledge each pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -58,7 +52,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
 to = ["u_reset_sync.release_stage", "u_apb.u_core_reset_sync.release_stage"]
-reason = "core reset pin, asserted asynchronously and released through a synchronizer in each domain"
+reason = "core reset pin, asserted asynchronously and released through a synchronizer in each domain. The APB side's synchronizer output asserts asynchronously to pclk, so the counter reads take it only through the two-flop synchronizer u_apb.u_core_reset_qual; the search finds no crossing there (one clock), and make reset-use checks that no register takes a reset synchronizer's output as data"
 
 [[crossing]]
 scheme = "reset"
@@ -78,44 +72,22 @@ reason = "synchronized APB reset, which forces the class enables on and the sing
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into eight chains in the layout, the single-issue flops in the ECO and the spare flops with the spares, and the RTL ties scan_out low; the DRAIN flops are spares"
+reason = "scan flops are swapped in and stitched into eight chains after the floorplan, the spare flops with the spares, and the RTL ties scan_out low"
 
 # FILES
-# The resynthesis of the twice-patched RTL stands for the synthesized netlist.
+# The database is synthesized from the twice-patched RTL and laid out afresh, so its
+# own synthesis is the reference. The database to integrate is the routed layout with
+# its spare groups.
 [files]
 synth = "build/metal/synth/sphene_sch.v"
-def = "build/metal/16_metal.def"
-gds = "build/metal/sphene_sch.gds"
+def = "build/metal/spare/15_spare.def"
+gds = "build/metal/spare/sphene_sch.gds"
 
 # FROZEN
-# Metal only: the same cells in the same places, fill included, and the supply mesh
-# on M8 and M9 with its vias as it was.
+# The spare stage adds spares, ties and scan enable buffers. No start cell moves.
 [frozen]
-start = "build/spare/15_spare.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["V7", "M8", "V8", "M9"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-# SPARE MAP
-# The integration notes include the map of spare groups and the spares that DRAIN uses.
-[[rebuilt]]
-committed = "doc/spare_map.csv"
-built = "build/metal/spare_map.csv"
+start = "build/metal/layout/12_finish.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # STRUCTURE
 [[allow]]
@@ -134,28 +106,28 @@ to_ns = "steady_end_ns"
 # Make is told (-o) not to rebuild the damaged file from its sources.
 [[fault]]
 name = "moved_cell"
-build = "python3 tests/faults/move_cell.py build/spare/15_spare.def build/metal/16_metal.def"
-command = "make -o build/spare/15_spare.def -o build/metal/16_metal.def metal-only"
-says = "metal only: FAIL, cells moved"
-needs = ["build/spare/15_spare.def", "build/metal/16_metal.def"]
+build = "python3 tests/faults/move_cell.py build/metal/layout/12_finish.def build/metal/spare/15_spare.def"
+command = "make -o build/metal/layout/12_finish.def -o build/metal/spare/15_spare.def spare-touch SPARE_DIR=build/metal/spare SPARE_START_DEF=build/metal/layout/12_finish.def"
+says = "untouched cells moved: 1,"
+needs = ["build/metal/layout/12_finish.def", "build/metal/spare/15_spare.def"]
 
 [[fault]]
 name = "crossed_scan_chains"
-build = "python3 tests/faults/cross_chains.py build/metal/16_metal.v"
-command = "make -o build/metal/16_metal.v scan-shift SCAN_NETLIST=build/metal/16_metal.v"
+build = "python3 tests/faults/cross_chains.py build/metal/spare/15_spare.v"
+command = "make -o build/metal/spare/15_spare.v scan-shift SCAN_NETLIST=build/metal/spare/15_spare.v CHECK_DIR=build/metal/checks"
 says = "scan shift: FAIL"
-needs = ["build/metal/16_metal.v"]
+needs = ["build/metal/spare/15_spare.v"]
 
 [[fault]]
-name = "drain_flop_on_gated_leaf"
-build = "python3 tests/faults/gated_spare_leaf.py build/metal/16_metal.v --flop spare_g27_dff1"
-command = "make -o build/metal/16_metal.v spare-leaf SPARE_LEAF_NETLIST=build/metal/16_metal.v"
+name = "spare_flop_on_gated_leaf"
+build = "python3 tests/faults/gated_spare_leaf.py build/metal/spare/15_spare.v"
+command = "make -o build/metal/spare/15_spare.v spare-leaf SPARE_LEAF_NETLIST=build/metal/spare/15_spare.v"
 says = "spare leaf: FAIL"
-needs = ["build/metal/16_metal.v"]
+needs = ["build/metal/spare/15_spare.v"]
 
 [[fault]]
 name = "dropped_credit_reset"
-build = "python3 tests/faults/drop_reset.py build/metal/16_metal.v"
-command = "make metal-src xprop-netlist XPROP_NETLIST=build/metal/16_metal.v XPROP_NAME=metal 'XPROP_RTL_FILES=$(METAL_RTL_FILES)' XPROP_FLAGS=--readies-need-apb-reset"
+build = "python3 tests/faults/drop_reset.py build/metal/spare/15_spare.v"
+command = "make metal-src xprop-netlist XPROP_NETLIST=build/metal/spare/15_spare.v XPROP_NAME=metal 'XPROP_RTL_FILES=$(METAL_RTL_FILES)' XPROP_FLAGS=--readies-need-apb-reset"
 says = "core control unknown: iss1_valid"
-needs = ["build/metal/16_metal.v"]
+needs = ["build/metal/spare/15_spare.v"]

@@ -47,7 +47,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
 to = ["u_reset_sync.release_stage", "u_apb.u_core_reset_sync.release_stage"]
-reason = "core reset pin, asserted asynchronously and released through a synchronizer in each domain"
+reason = "core reset pin, asserted asynchronously and released through a synchronizer in each domain. The APB side's synchronizer output asserts asynchronously to pclk, so the counter reads take it only through the two-flop synchronizer u_apb.u_core_reset_qual; the search finds no crossing there (one clock), and make reset-use checks that no register takes a reset synchronizer's output as data"
 
 [[crossing]]
 scheme = "reset"
@@ -79,7 +79,7 @@ gds = "build/spare/sphene_sch.gds"
 
 # FROZEN
 [frozen]
-start = "build/eco2/14_eco2.def"
+start = "build/eco2/layout/12_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # SPARES
@@ -129,10 +129,10 @@ needs = ["build/spare/15_spare.v"]
 
 [[fault]]
 name = "moved_start_cell"
-build = "python3 tests/faults/move_cell.py build/eco2/14_eco2.def build/spare/15_spare.def"
-command = "make -o build/eco2/14_eco2.def -o build/spare/15_spare.def spare-touch"
+build = "python3 tests/faults/move_cell.py build/eco2/layout/12_finish.def build/spare/15_spare.def"
+command = "make -o build/eco2/layout/12_finish.def -o build/spare/15_spare.def spare-touch"
 says = "untouched cells moved: 1,"
-needs = ["build/eco2/14_eco2.def", "build/spare/15_spare.def"]
+needs = ["build/eco2/layout/12_finish.def", "build/spare/15_spare.def"]
 
 [[fault]]
 name = "dropped_credit_reset"

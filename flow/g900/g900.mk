@@ -95,6 +95,7 @@ g900-checks: $(G900_ROUTED_DEF) $(G900_ROUTED_NETLIST)
 	$(G900_MAKE) capture-report clock-report
 	$(MAKE) g900-floorplan-check-routed
 	$(MAKE) g900-reference-check G900_REFERENCE_DEF=$(G900_ROUTED_DEF)
+	$(MAKE) reset-use RESET_USE_NETLIST=$(G900_ROUTED_NETLIST) RESET_USE_NAME=g900
 
 # HAND-OFF VIEWS
 $(eval $(call views,g900,$(G900_LAYOUT_DIR)/12_finish.odb,$(G900_ROUTED_DEF),$(G900_ROUTED_NETLIST),$(G900_GDS),$(G900_SDC_DIR)))
