@@ -160,7 +160,7 @@ bench-edges:
 
 # SIGN-OFF'S FUNCTION CHECKS ON THE MOVED BENCH
 # A copy of a configuration whose design file names the moved bench, run for the
-# bench, coverage and mutant checks only: make bench-moved for the base, or
+# bench, coverage, mutant and gate-level checks only: make bench-moved for the base, or
 # MOVED_CONFIG=$(LP_SIGNOFF_CONFIG) MOVED_DESIGN=$(LP_SRC)/design.json MOVED_NAME=lp.
 MOVED_CONFIG ?= $(SIGNOFF_CONFIG)
 MOVED_DESIGN ?= design.json
@@ -171,6 +171,6 @@ MOVED_DIR := $(BUILD)/moved/$(MOVED_NAME)
 bench-moved:
 	python3 checks/moved_config.py --config $(MOVED_CONFIG) --design $(MOVED_DESIGN) --patch checks/bench_edges.patch \
 		--out $(MOVED_DIR)
-	signoff run $(MOVED_DIR)/$(notdir $(MOVED_CONFIG)) --only bench,coverage,mutants --out $(MOVED_DIR)/signoff
+	signoff run $(MOVED_DIR)/$(notdir $(MOVED_CONFIG)) --only bench,coverage,mutants,gatesim --out $(MOVED_DIR)/signoff
 
 own-checks: xprop scan-shift vt-share hold-share reset-use bench-edges

@@ -1,9 +1,10 @@
 LAYOUT_DIR := $(BUILD)/layout
-# A speed grade runs these stages with its own folder, constraints and settings file.
+# A speed grade runs these stages with its own folder, constraints and settings file;
+# the base has a settings file of its own too.
 LAYOUT_FUNC_SDC := constraints/func.sdc
 LAYOUT_SHIFT_SDC := constraints/shift.sdc
 LAYOUT_CAPTURE_SDC := constraints/capture.sdc
-GRADE_SETTINGS :=
+GRADE_SETTINGS := flow/base/settings.tcl
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(GRADE_SETTINGS)
 LAYOUT_ENV = env FLOW_HOME=$(FLOW_HOME) NETLIST=$(SYNTH_NETLIST) LAYOUT_DIR=$(LAYOUT_DIR) \
 	FUNC_SDC=$(LAYOUT_FUNC_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) PIN_DIR=pins $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS))
