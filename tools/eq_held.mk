@@ -2,7 +2,8 @@
 # Include this file after HELD_NETLIST, ECO_NETLIST and EQ_HELD_DIR are set. The
 # held copy of the single-issue netlist is compared with the ECO netlist, in
 # functional mode, with the scan outputs taken off both: the two layouts stitch
-# their chains apart, so the chain ends differ, and the scan tests judge the chains. Both netlists are prerequisites of the
+# their chains apart, so the chain ends differ, and the scan tests judge the chains.
+# Both netlists are prerequisites of the
 # stamp, so that a clean build writes the held copy before hashing it.
 .PHONY: eq-held
 
