@@ -65,11 +65,11 @@ eco2-gds: eco2
 	$(ECO2_MAKE) gds
 
 # EQUIVALENCE WITH THE PATCHED RTL
-# The routed netlist against the patched RTL, as the released netlists are proved
-# against theirs.
+# The routed netlist against the patched RTL, with the stages of its own synthesis
+# as hints.
 .PHONY: eco2-eq
 eco2-eq: eco2-src
-	$(MAKE) eq NETLIST=$(ECO2_NETLIST) EQ_DIR=$(BUILD)/eq-eco2 EQ_RTL_FILES="$(ECO2_RTL_FILES)"
+	$(MAKE) eq NETLIST=$(ECO2_NETLIST) SYNTH_DIR=$(ECO2_SYNTH_DIR) EQ_DIR=$(BUILD)/eq-eco2 EQ_RTL_FILES="$(ECO2_RTL_FILES)"
 
 # EQUIVALENCE WITH THE BIT CLEAR
 # A copy of the netlist with the register bit and the synchronizer's output held at
