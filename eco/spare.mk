@@ -2,14 +2,15 @@
 # Spare groups go into a copy of the single-issue database as an all-layer change.
 # Function, constraints, pins and every start cell's place stay as they are. The start
 # database, the output folder and the RTL of the proof can be given on the command
-# line, as the power revision does; the defaults build the released spare database.
+# line, as the power revision does; the defaults build the spare database. Its proof
+# takes the stages of the single-issue synthesis as hints.
 SPARE_DIR := $(BUILD)/spare
 SPARE_NAME := spare
 SPARE_START_DATABASE := $(ECO2_DATABASE)
 SPARE_START_DEF := $(ECO2_ROUTED_DEF)
 SPARE_SRC_TARGET := eco2-src
 SPARE_RTL_FILES = $(ECO2_RTL_FILES)
-SPARE_EQ_FLAGS :=
+SPARE_EQ_FLAGS := SYNTH_DIR=$(ECO2_SYNTH_DIR)
 SPARE_XPROP_FLAGS :=
 SPARE_CHECK_FLAGS :=
 SPARE_FLOORPLAN_CHECK := python3 checks/floorplan_check.py --def
