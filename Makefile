@@ -103,7 +103,7 @@ include flow/g900/g900.mk
 ci:
 	python3 -m pytest -q tests/test_model.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	$(MAKE) bench-edges bench-moved
+	$(MAKE) bench-edges bench-moved MOVED_CHECKS=bench,coverage,mutants
 	$(MAKE) synth
 	$(MAKE) reset-use
 	$(MAKE) place

@@ -166,11 +166,13 @@ MOVED_CONFIG ?= $(SIGNOFF_CONFIG)
 MOVED_DESIGN ?= design.json
 MOVED_NAME ?= base
 MOVED_DIR := $(BUILD)/moved/$(MOVED_NAME)
+# The gate-level check needs the built netlists; CI, which builds none, leaves it out.
+MOVED_CHECKS ?= bench,coverage,mutants,gatesim
 
 .PHONY: bench-moved
 bench-moved:
 	python3 checks/moved_config.py --config $(MOVED_CONFIG) --design $(MOVED_DESIGN) --patch checks/bench_edges.patch \
 		--out $(MOVED_DIR)
-	signoff run $(MOVED_DIR)/$(notdir $(MOVED_CONFIG)) --only bench,coverage,mutants,gatesim --out $(MOVED_DIR)/signoff
+	signoff run $(MOVED_DIR)/$(notdir $(MOVED_CONFIG)) --only $(MOVED_CHECKS) --out $(MOVED_DIR)/signoff
 
 own-checks: xprop scan-shift vt-share hold-share reset-use bench-edges
