@@ -4,6 +4,7 @@ import os
 import pathlib
 import random
 import re
+import shutil
 import subprocess
 import sys
 
@@ -322,6 +323,9 @@ def simulate(arguments, netlist, rows, build):
     masters = {master for master, _ in netlist.instances.values()}
     mapped_netlist(arguments.netlist, mapped, masters, names, macro_modules)
 
+    # A fresh object folder each time: a copy of the build may hold some objects of an
+    # earlier compile and not others, which left a planted fault's copy unable to link.
+    shutil.rmtree(build / "obj", ignore_errors=True)
     binary = build / "obj" / "Vscan_shift_tb"
     command = [arguments.verilator, "--binary", "--timing", "-j", str(arguments.jobs), "--x-initial", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "scan_shift_tb",
