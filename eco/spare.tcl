@@ -10,7 +10,6 @@ set strip_offset 4.0                     ;# um from the macro keep-out down to t
 set band_gap 3.0                         ;# um from the macro keep-out up to the first row above the band
 set top_gap 8.5                          ;# um from the core's top edge down to the last row
 set anchor_limit [setting_from_environment SPARE_ANCHOR_LIMIT 8.5] ;# um from a register set's centroid to the nearest group
-set leaf_rule [setting_from_environment SPARE_LEAF_RULE flop] ;# flop: the leaf of the nearest flop; driver: the leaf whose buffer is nearest
 set anchor_reach 6.0                     ;# um that a group moved for a register set ends within
 set band_drop 1.5                        ;# um below the macro keep-out for a centroid over the band
 set enable_slew_cap 140                  ;# ps on a scan enable net before a group's buffer joins it
@@ -237,34 +236,6 @@ puts "spare: [dict size $rejected_leaves] clock leaves rejected because a clock 
 
 proc nearest_leaf {domain point} {
   set best {}
-  if {$::leaf_rule eq "driver"} {
-    # Where most flops nearby sit behind clock gates, the nearest ungated flop's
-    # leaf buffer can lie far off, and the wire to the spare slows the leaf.
-    set seen {}
-    foreach inst [dict get $::leaf_flops $domain] {
-      set net [pin_net $inst CLK]
-      if {[dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      set driver {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq {}} {
-        error "clock leaf [$net getName] has no driver"
-      }
-      set gap [manhattan $point [centre $driver]]
-      if {$best eq {} || $gap < [lindex $best 0]} {
-        set best [list $gap $net]
-      }
-    }
-    return [lindex $best 1]
-  } elseif {$::leaf_rule ne "flop"} {
-    error "SPARE_LEAF_RULE is $::leaf_rule, not flop or driver"
-  }
   foreach inst [dict get $::leaf_flops $domain] {
     set gap [manhattan $point [centre $inst]]
     if {$best eq {} || $gap < [lindex $best 0]} {
