@@ -23,3 +23,9 @@ set legal_repair 1
 set place_setup_margin 15
 set cts_setup_margin 20
 set route_setup_margin 30
+
+# HOLD
+# The first layout with these settings kept +2.4 ps of hold at FF in the flow's
+# extraction, and sign-off's read -1.2 ps on one scan-in pin. Hold is repaired with
+# 8 ps in hand instead of 5.
+set hold_margin 8
