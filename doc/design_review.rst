@@ -116,8 +116,9 @@ layout run that covers it.
      - The synchronizer's output is held at 0 too, with ``scan_en`` and
        ``test_mode`` at 0. The proof shows the function with the bit clear, and the
        restitched chains rest on the scan shift and capture tests.
-     - ``make eq-held`` (EQUIVALENT), ``make scan-shift`` and ``make scan-capture``
-       on ``build/eco2/14_eco2.v``
+     - ``make eq-held`` (EQUIVALENT on the release 1.2 netlist), ``make scan-shift``
+       and ``make scan-capture`` on the single-issue netlist; ``make eq-held`` runs in
+       ``make signoff`` on the database laid out afresh
    * - R12
      - low
      - Stitching the three new flops next to their siblings put both synchronizer
@@ -127,7 +128,9 @@ layout run that covers it.
        rising-edge flop, so the chains hold 969 or 970.
      - ``make eco2-floorplan-check`` (chain balance) in ``make signoff``, the
        planted fault ``flop_beside_its_sibling`` of ``sphene_sch_eco2``, scan shift
-       through every chain
+       through every chain. Since the core-reset synchronizer the single-issue
+       database is laid out afresh and its flops are stitched with all others, so
+       the ECO's stitching (``eco/eco2.tcl``, commit f1f937d) is no longer built
    * - R13
      - low
      - The plan's fixed names listed only ``func`` and ``shift``, while the change
@@ -198,7 +201,9 @@ layout run that covers it.
      - The DRAIN register bit and both stages are held at 0, with ``scan_en`` and
        ``test_mode`` at 0, and the registers are left to pair freely.
      - ``make metal-eq-held``, and its recorded failure at ``apb_prdata[5]`` with only
-       the two stages held (``runs/2026-12-22-metal-drain.rst``)
+       the two stages held (``runs/2026-12-22-metal-drain.rst``). It judged the
+       metal-only change of release 1.5 and runs at commit f1f937d; the metal-change
+       database is now laid out from the twice-patched RTL and proved equal to it
    * - R20
      - medium
      - "Takes effect within three cycles, a transfer at an earlier edge is taken" has

@@ -11,43 +11,47 @@ what it gets.
 Databases
 ---------
 
-We hand over seven routed databases with the same outline, pins and pin order. For the
-current base layers, the one to integrate is the metal-change database,
-``sphene_sch_metal``. It holds the spare database's base layers unchanged, so the
-base-layer masks of the two are the same, and adds ``CLASS_EN`` bit 5 (``DRAIN``,
-*Sphene-SCH interface*, section Drain) in the metal layers. The spare database,
-``sphene_sch_spare``, is the single-issue database of release 1.2 with 32 groups of
-spare cells added as an all-layer change, and is the base-layer tape-out point. It
-behaves as the single-issue database at the ports and reads bit 5 as 0. Both meet the
+We hand over six routed databases at 800 MHz with the same outline, pins and pin
+order. All of them carry the core-reset synchronizer of the APB side (*Sphene-SCH
+interface*, section Resets), which changed the RTL that they share, so each was built
+again and none shares a mask with release 1.5 or earlier. Silicon or masks made from
+those releases keep the counter-read hang under core reset that the synchronizer
+mends. The 900 MHz grade has not been built with the synchronizer, since its layout
+missed setup (900 MHz grade below), so it is not handed over.
+
+For a tape-out, the one to integrate is the metal-change database,
+``sphene_sch_metal``: the single-issue function with ``CLASS_EN`` bit 5 (``DRAIN``,
+*Sphene-SCH interface*, section Drain) and 32 groups of spare cells. Its name is that
+of the release that first made ``DRAIN`` as a change in the metal layers of the spare
+database. Since the synchronizer moved every base layer, ``DRAIN`` is now in its RTL,
+and the database is implemented afresh and then takes the spare stage. The power
+revision, ``sphene_sch_lp`` (Power revision below), has the same function with the
+payload macro clocks and the matrix rows gated, and draws less power. Both meet the
 final figures of the specification (hold uncertainty 10 ps, maximum transition
 220 ps).
 
-For the next tape-out, which makes new base layers, the one to integrate is the power
-revision, ``sphene_sch_lp`` (Power revision below). It has the metal-change database's
-function with the payload macro clocks and the matrix rows gated, and draws less power,
-but it is a new implementation, so none of its masks is shared with the released ones.
+The single-issue database, ``sphene_sch_eco2``, has ``CLASS_EN`` bit 4
+(``SINGLE_ISSUE``, *Sphene-SCH interface*, section Single-issue mode) and is also
+implemented afresh. The spare database, ``sphene_sch_spare``, is the single-issue
+database with the spare groups added as an all-layer change, and reads bit 5 as 0.
+The ECO database meets the final figures by an ECO on the routed base and reads bit 4
+as 0. The base database is signed off at the base figures (5 ps, 300 ps). With bits 4
+and 5 left at 0, all six 800 MHz databases behave alike at the ports.
 
-The single-issue database of release 1.2 is the final-figure ECO database with
-``CLASS_EN`` bit 4 (``SINGLE_ISSUE``, *Sphene-SCH interface*, section Single-issue mode)
-added by a functional ECO. The ECO database of release 1.1 meets the same figures
-without the bit, and reads bit 4 as 0. The base database was signed off at the base
-figures (5 ps, 300 ps). With bits 4 and 5 left at 0, all five 800 MHz databases behave
-alike at the ports.
-
-============  ======================  ===============================  ===============================
-Database      Built by                Constraints                      Database and GDS
-============  ======================  ===============================  ===============================
-base          ``make route gds``      ``constraints/*.sdc``            ``build/layout/12_finish.odb``,
-                                                                       ``build/layout/sphene_sch.gds``
-ECO           ``make eco eco-gds``    ``build/eco/constraints/*.sdc``  ``build/eco/13_eco.odb``,
-                                                                       ``build/eco/sphene_sch.gds``
-single-issue  ``make eco2 eco2-gds``  ``build/eco/constraints/*.sdc``  ``build/eco2/14_eco2.odb``,
-                                                                       ``build/eco2/sphene_sch.gds``
-spare         ``make spare``,         ``build/eco/constraints/*.sdc``  ``build/spare/15_spare.odb``,
-              ``make spare-gds``                                       ``build/spare/sphene_sch.gds``
-metal change  ``make metal``,         ``build/eco/constraints/*.sdc``  ``build/metal/16_metal.odb``,
-              ``make metal-gds``                                       ``build/metal/sphene_sch.gds``
-============  ======================  ===============================  ===============================
+============  ==============================  ===============================  =========================================
+Database      Built by                        Constraints                      Database and GDS
+============  ==============================  ===============================  =========================================
+base          ``make route gds``              ``constraints/*.sdc``            ``build/layout/12_finish.odb``,
+                                                                               ``build/layout/sphene_sch.gds``
+ECO           ``make eco eco-gds``            ``build/eco/constraints/*.sdc``  ``build/eco/13_eco.odb``,
+                                                                               ``build/eco/sphene_sch.gds``
+single-issue  ``make eco2 eco2-gds``          ``build/eco/constraints/*.sdc``  ``build/eco2/layout/12_finish.odb``,
+                                                                               ``build/eco2/layout/sphene_sch.gds``
+spare         ``make spare``,                 ``build/eco/constraints/*.sdc``  ``build/spare/15_spare.odb``,
+              ``make spare-gds``                                               ``build/spare/sphene_sch.gds``
+metal change  ``make metal``                  ``build/eco/constraints/*.sdc``  ``build/metal/spare/15_spare.odb``,
+                                                                               ``build/metal/spare/sphene_sch.gds``
+============  ==============================  ===============================  =========================================
 
 The DEF and netlist lie beside each database. The ECO constraints are the base ones
 with ``eco/final_figures.patch`` applied by make. The ECO itself is the script
@@ -57,20 +61,25 @@ nearest the final hold margin. Every other cell keeps its size and place, and th
 ECO netlist is compared with the routed base netlist by the equivalence checker
 (``make eq-eco``). Its sign-off configuration is ``signoff/sphene_sch_eco.toml``.
 
-The single-issue ECO is the script ``eco/eco2.tcl``, which ``make eco2`` runs on a
-copy of the ECO database with the ECO's constraints, which bit 4 does not change. It
-adds ten cells on former filler sites and moves none. Its netlist is proved equal to
-the patched RTL (``make eco2-eq``), and a copy with bit 4 held at 0 equal to the ECO
-netlist of release 1.1 (``make eq-held``). Its sign-off configuration is
-``signoff/sphene_sch_eco2.toml``. The scan chains change, so test patterns must be
-generated again from ``build/eco2/14_eco2_chains.tsv`` (chain, position, flop and
-edge of every scan flop in shift order).
+The single-issue and metal-change databases are synthesized from the patched RTL
+(``eco/single_issue.patch``, and ``eco/drain.patch`` after it) and laid out with the
+final-figure constraints and the settings in ``flow/eco2/settings.tcl`` and
+``flow/metal/settings.tcl``, in the outline, rows, macro places and pins of the
+base. Their netlists are proved equal to the patched RTL (``make eco2-eq``, and the
+spare stage's proof for the metal change), and the single-issue netlist with bit 4
+held at 0 equal to the ECO netlist (``make eq-held``). Their sign-off configurations
+are ``signoff/sphene_sch_eco2.toml`` and ``signoff/sphene_sch_metal.toml``. The
+functional ECO that made bit 4 on the ECO database (``eco/eco2.tcl``) and the
+metal-only change that made bit 5 from spares (``eco/metal.tcl``,
+``eco/metal_route.tcl``, ``eco/metal_finish.tcl``, ``eco/metal_hold.py``) are no longer
+part of the build. They run at commit f1f937d, on the release 1.5 databases.
 
 Spare cells
 ~~~~~~~~~~~
 
-``make spare`` runs ``eco/spare.tcl`` on a copy of the single-issue database. It adds
-32 groups on a staggered grid about 25 um apart, so that every logic cell lies within
+``make spare`` runs ``eco/spare.tcl`` on a copy of the single-issue database, and
+``make metal`` and ``make lp-spare`` run it on their own routed databases. It adds 32
+groups on a staggered grid about 25 um apart, so that every logic cell lies within
 25 um of a group along rows and columns. One group sits by the class-enable registers
 and one by the decode-lane and issue-lane registers. Each group holds two scan flops,
 two NAND2, two NOR2, an AND2, an OR2, two inverters, an AO22, an OA22, an XOR2, a
@@ -78,20 +87,15 @@ BUFx2, a BUFx4 and a hold-delay cell, with its own tie-low and tie-high cells an
 scan-enable buffer. The group in the APB region has a third flop on the APB clock.
 Spare inputs are on the group's tie-low net and spare outputs are open. The spare
 flops hang on ungated ``clk`` leaves, so they tick every cycle, and sit in the scan
-chains, which now hold 977 or 978 flops. No start cell moved. Test patterns come from
-``build/spare/15_spare_chains.tsv`` or the metal change's netlist, whose chains are
-the same.
+chains. No start cell moves. Test patterns come from the chain file beside each
+database (``15_spare_chains.tsv``), and each group's centre, flavour and clock leaves
+from ``15_spare_groups.tsv``.
 
-The spare map lists each group's centre, flavour and clock leaves, and the spares that
-``DRAIN`` uses. It is generated by ``eco/spare_map.py`` and included as committed:
-
-.. include:: spare_map.csv
-   :literal:
-
-A later change uses spares as ``eco/metal.tcl`` does:
+A later change in metal only uses spares as ``eco/metal.tcl`` did on the release 1.5
+spare database (commit f1f937d):
 
 #. Find the change point in the netlist of the latest database, and the groups
-   nearest to it by the spare map or by query of the names ``spare_<group>_<kind>``.
+   nearest to it by the group file or by query of the names ``spare_<group>_<kind>``.
 #. Take each spare off its group's tie-low net and connect its pins to the change
    point. Keep unused inputs of a used gate on the tie-low net.
 #. Route only the changed nets, with every other net held as fixed metal, and splice
@@ -104,13 +108,9 @@ A later change uses spares as ``eco/metal.tcl`` does:
 Metal change: DRAIN
 ~~~~~~~~~~~~~~~~~~~
 
-``make metal`` reconnects 17 spares of the spare database: 13 in the APB-region group
-for the register bit, its write and read paths and its two-flop synchronizer into
-``clk``, one buffer in each of two groups on the way south, and an AND2 and an AO22
-in front of the two ready registers. Only the 29 changed nets were routed again. The
-metal netlist is proved equal to the twice-patched RTL (``make metal-eq``), and a copy
-with the DRAIN register and both synchronizer stages held at 0 equal to the spare
-netlist (``make metal-eq-held``). Its sign-off configuration is
+``make metal`` synthesizes the twice-patched RTL, lays it out and adds the spare
+groups. Its netlist is proved equal to the twice-patched RTL by the spare stage's
+proof (``make metal-checks``). Its sign-off configuration is
 ``signoff/sphene_sch_metal.toml``.
 
 Software drains the window by writing ``CLASS_EN`` with bit 5 set, reading
@@ -123,7 +123,12 @@ stopped while the core stays out of reset.
 900 MHz grade
 ~~~~~~~~~~~~~
 
-The grade is a fourth database for a part whose core clock runs at 900 MHz. It has
+The grade of release 1.3 was built before the core-reset synchronizer and has the
+counter-read hang under core reset. Its layout with the synchronizer missed setup by
+68.7 ps on global routes and was not routed (``runs/2026-12-23-core-reset-sync.rst``),
+so what follows describes the grade as released, not a database handed over now.
+
+The grade is a further database for a part whose core clock runs at 900 MHz. It has
 the function of the single-issue database, ``CLASS_EN`` bit 4 included, and the same
 outline, pins, pin order, supply pins, layers and macro places, so it drops into the
 same place. It is a new implementation, so its cells, clock tree and scan chain order
@@ -171,13 +176,16 @@ revision      lp-spare``                                                       `
 
 What differs for the top:
 
-- Power over the workload's steady window is 66.5 mW at sign-off, against 78.6 mW,
-  and 14.2 mW with no traffic, against 70.2 mW (``runs/2026-12-23-lp-power.rst``).
+- Power over the workload's steady window is 66.5 mW at sign-off, against 79.1 mW for
+  the metal-change database (``runs/2026-12-23-core-reset-sync.rst``). With no traffic
+  the project's own script gave 14.2 mW against 70.2 mW on the databases before the
+  core-reset synchronizer (``runs/2026-12-23-lp-power.rst``); it was not run again.
   These rest on the macro's typical-only view and are estimates.
-- The macro clock pins are clocked through their gates, up to 40 ps later than the
-  payload input registers at SS (``make lp-macro-clock``). The top sees only the
+- The macro clock pins are clocked through their gates, up to 59.3 ps later than the
+  payload input registers and 65.2 ps later than the issue registers at SS
+  (``make lp-macro-clock``). The top sees only the
   block's ``clk`` pin, whose insertion delay is in the views.
-- The scan chains hold 7,824 flops in another order, with the revision's own 32
+- The scan chains hold 7,826 flops in another order, with the revision's own 32
   spare groups. Test patterns come from ``build/lp/spare/15_spare_chains.tsv``, and
   the spare map from ``build/lp/spare/15_spare_groups.tsv``. The gates' test enable is
   ``scan_en``, so every gated clock runs during shift.
@@ -377,9 +385,9 @@ is well above the specification's assumption of 0.8 mW per macro. These figures 
 the block's share of the 2.5%, measured from its M9 pins, and the drop of the
 core's grid down to those pins adds to them.
 
-Power at the sustained workload is 78.5 mW, of which 62.9 mW is in the macros
-(base sign-off), and 88.4 mW at 900 MHz, of which 70.5 mW is in the macros, with
-0.9 mW assumed per macro (sign-off of the grade). The macro figures rest on a typical-only view and are estimates,
+Power at the sustained workload is 78.7 mW, of which 62.9 mW is in the macros
+(base sign-off, ``runs/2026-12-23-core-reset-sync.rst``). The 900 MHz grade of release
+1.3 drew 88.4 mW, of which 70.5 mW in the macros, with 0.9 mW assumed per macro. The macro figures rest on a typical-only view and are estimates,
 and the activity comes from a run without cell delays, so glitch power is left out.
 
 Test and scan
@@ -391,22 +399,21 @@ synchronizers, so ``rst_n`` and ``presetn`` then drive their domains directly. T
 tester pins have 4.5 ns of input and output delay against the mean arrival, with a
 BUFx2 driver and a 5 fF load.
 
-- Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. In the base and ECO
-  databases chains 0 to 6 hold 969 flops and chain 7 holds 970, which covers every
-  register but the six of the three reset synchronizers. The single-issue database
-  adds its three flops to chains 1, 2 and 3, which then hold 970 (7,756 flops).
+- Eight chains run from ``scan_in[n]`` to ``scan_out[n]``, balanced within one flop,
+  and cover every register but the six of the three reset synchronizers: 7,755 flops
+  in the base and ECO databases, 7,758 in the single-issue database, 7,823 in the
+  spare database and 7,826 in the metal-change database and the power revision,
+  whose spare flops sit in the chains too.
 - The chains are stitched by location after placement. The flops are cut into
   eight strips from west to east, chain 0 the westmost, and each chain runs through
   its strip in bands of ten rows from south to north.
-- Each chain takes its falling-edge flops first (37 in chains 0 and 4, 38 in the
-  others), so ``scan_in`` is taken at the falling edge of ``clk``. The only change of
+- Each chain takes its falling-edge flops first, so ``scan_in`` is taken at the falling edge of ``clk``. The only change of
   edge along a chain is from falling to rising, which needs no lock-up latch.
 - The ASAP7 scan flop has only an inverted output, so a chain inverts from end to
   end when it holds an odd number of flops (``make scan-shift`` prints each chain's
-  polarity). The base and ECO databases have no separate chain file, so a
-  test-pattern generator traces their chains from the netlist. The single-issue
-  database comes with ``build/eco2/14_eco2_chains.tsv``, which its ECO stage writes
-  from the chains that it traced after the restitch.
+  polarity). The databases with spares come with ``15_spare_chains.tsv`` beside the
+  database; for the others a test-pattern generator traces the chains from the
+  netlist.
 - ``scan_en`` feeds a buffer tree to every scan flop and to the test enable of the
   clock gates. It is constant in every signed-off mode, so only its transitions are
   checked, not its delay. The tester must let it settle between the last shift edge

@@ -153,7 +153,12 @@ Each reset has a synchronizer with asynchronous assertion and synchronous releas
 into its own domain. All other registers reset synchronously from that output, so
 every other register is a plain scannable flip-flop. ``rst_n`` is synchronized into
 the ``pclk`` domain as well, so that a counter read can end in ``apb_pslverr`` when
-core reset cuts its handshake short.
+core reset cuts its handshake short. That output asserts asynchronously to ``pclk``,
+and the counter-read decisions are taken by several registers, so they read it only
+through a further two-flop synchronizer, ``u_apb.u_core_reset_qual``, bypassed in
+test mode like the reset synchronizers. No register takes a reset synchronizer's
+output as data except as a synchronous reset, which every register whose state lasts
+takes again at the next edge, or at a synchronizer's first stage (``make reset-use``).
 
 The ``CLASS_EN`` bits cross into ``clk`` through two-flop synchronizers. They are
 static in normal use. A counter value crosses into ``pclk`` as held data, qualified
@@ -329,31 +334,26 @@ Single-issue mode
 
 ``CLASS_EN`` bit 4 (``SINGLE_ISSUE``) limits the scheduler to one issue a cycle, for
 power capping of a part and for bring-up of the second operand-collector lane. It
-came after release 1.1, so it goes in as an all-layer functional ECO on the routed
-database of the final-figure ECO. The base and the final-figure ECO stay as released.
+came after release 1.1 and is implemented from synthesis to GDS in ``build/eco2``, at
+800 MHz and the final figures, in the outline, pins and pin order of the base.
 
 - The bit joins the class-enable register in the APB domain and its two-flop
   synchronizer into ``clk``, with no reset on the synchronizer. APB reset forces the
   synchronizer's input for bit 4 to 0 (dual issue), where bits 3:0 are forced to 1.
-- The synchronized bit joins the bank-three term of the second pick's eligibility,
-  which already blocks every entry. In the routed netlist that term is the AND of two
-  halves over the window, and the half over 24 entries feeds only the three gates that
-  end it, so one AND gate there adds the mode. The gate is in the single-cycle pick
-  loop.
+- The synchronized bit empties the second pick's eligibility, which is in the
+  single-cycle pick loop.
 - The RTL, model and testbench change only as ``eco/single_issue.patch``, which make
   applies to copies of the sources under ``build/eco2/src``. Sign-off compares the
-  new netlist with a resynthesis of that copy.
-- ``make eco2`` runs ``eco/eco2.tcl`` on a copy of ``build/eco/13_eco.odb``. New cells
-  take filler sites beside the cells they connect to and no start cell moves. The new
-  flops hang on their siblings' clock-tree leaf nets, and each goes into a different
-  chain of 969, in front of the nearest rising-edge flop, so the eight chains hold 969
-  or 970 of the 7,756 flops.
-- Only the new nets are repaired, by the final figures' own method: upsizing the new
-  driver first, then a delay cell at a hold end under 4 ps. The changed nets are
-  routed again incrementally, then fill, extraction, GDS and the hand-off views follow.
+  routed netlist with the synthesis of that copy.
+- ``make eco2`` synthesizes the copy and runs every layout stage with the final-figure
+  constraints and ``flow/eco2/settings.tcl``: the outline, rows and multi-cut macro
+  via stacks of the 900 MHz grade, the port buffers kept through repair after the
+  tree, and setup repaired once more on the legal places with margins of 15, 20 and
+  30 ps at placement, after the tree and at routing, as in the power revision.
 
 The database has its own configuration, ``signoff/sphene_sch_eco2.toml``, at the
-final figures. Its results are in ``runs/2026-12-22-single-issue-eco.rst``.
+final figures. Until the core-reset synchronizer it was a functional ECO of ten cells
+on the final-figure ECO database, ``eco/eco2.tcl``, which runs at commit f1f937d.
 
 900 MHz grade
 -------------
@@ -362,8 +362,7 @@ The grade is the function of release 1.2, single-issue bit included, at 900 MHz 
 higher-clocked part. It drops into the same place in the shader core, so it keeps the
 outline, pins, pin order, layers and macro places and orientations of release 1.2. It
 is a new implementation from synthesis to GDS in ``build/g900``, not an ECO, built from
-the same patched copy of the sources as the single-issue database. The three released
-databases stay as they are and rebuild bit for bit.
+the same patched copy of the sources as the single-issue database.
 
 Constraints
 ~~~~~~~~~~~
@@ -443,8 +442,8 @@ the supply pins, and the M8 straps keep their places and widths.
 Scan
 ~~~~
 
-Every flop except the six reset-synchronizer flops (7,756) goes into eight chains
-of 969 or 970, shifted at 100 MHz, as in release 1.2.
+Every flop except the six reset-synchronizer flops (7,756 in release 1.3) goes into
+eight chains of 969 or 970, shifted at 100 MHz.
 
 Parts and databases
 ~~~~~~~~~~~~~~~~~~~
@@ -454,37 +453,39 @@ Part                 Database                             Configuration
 ===================  ===================================  ==========================
 800 MHz, fallback    base, ``build/layout``               ``sphene_sch``
 800 MHz              final-figure ECO, ``build/eco``      ``sphene_sch_eco``
-800 MHz, one issue   single-issue ECO, ``build/eco2``     ``sphene_sch_eco2``
+800 MHz, one issue   single-issue, ``build/eco2/layout``  ``sphene_sch_eco2``
 900 MHz              grade, ``build/g900``                ``sphene_sch_900``
 800 MHz, spares      spare cells, ``build/spare``         ``sphene_sch_spare``
-800 MHz, DRAIN       metal-only change, ``build/metal``   ``sphene_sch_metal``
+800 MHz, DRAIN       metal change, ``build/metal/spare``  ``sphene_sch_metal``
 800 MHz, low power   power revision, ``build/lp/spare``   ``sphene_sch_lp``
 ===================  ===================================  ==========================
 
-Spare cells and a metal-only change
------------------------------------
+Spare cells and DRAIN
+---------------------
 
 A block whose base layers go to the mask shop must take a late logic change in the
-metal masks alone. The released databases hold no spare cells, so spares go into the
-database to integrate (the single-issue database) as an all-layer change, which makes
-a new base-layer tape-out point, ``sphene_sch_spare``. A first functional change,
-``CLASS_EN`` bit 5 (``DRAIN``, *Sphene-SCH interface*, section Drain), is then made on
-it in metal only, ``sphene_sch_metal``. The four released databases stay as they are.
+metal masks alone, so the databases to integrate carry spare cells. The spare
+database, ``sphene_sch_spare``, is the single-issue database with spare groups added
+as an all-layer change. ``CLASS_EN`` bit 5 (``DRAIN``, *Sphene-SCH interface*, section
+Drain) is in the RTL of the metal-change database, ``sphene_sch_metal``, which is
+implemented afresh and then takes the same spare stage. Release 1.5 made ``DRAIN`` in
+metal only from 17 spares of its spare database. The core-reset synchronizer changed
+every base layer after that, so that change (``eco/metal.tcl``,
+``eco/metal_route.tcl``, ``eco/metal_finish.tcl``, ``eco/metal_hold.py``) is no longer
+part of the build and runs at commit f1f937d.
 
 Spare groups
 ~~~~~~~~~~~~
 
-- ``make spare`` runs ``eco/spare.tcl`` on a copy of ``build/eco2/14_eco2.odb``. The
-  groups lie on a staggered grid: one row in the strip below the macro band, 4 um
-  under the macro keep-out, and four rows above the band, 23.2 um apart, with every
-  other row shifted by half of the 25.3 um column pitch. That gives 32 groups and a
-  reach of at most 22.1 um along rows and columns from every logic cell to a group
-  centre, against 25 um.
+- ``eco/spare.tcl`` runs on a copy of a routed database: ``make spare`` on the
+  single-issue database, ``make metal`` and ``make lp-spare`` on their own. The groups
+  lie on a staggered grid: one row in the strip below the macro band, 4 um under the
+  macro keep-out, and four rows above the band, 23.2 um apart, with every other row
+  shifted by half of the 25.3 um column pitch. That gives 32 groups and a reach of at
+  most 25 um along rows and columns from every logic cell to a group centre.
 - The group nearest the class-enable registers' centroid, and the one nearest the
-  decode-lane control registers', are drawn towards it until they lie within 6 um.
-  The lane registers' centroid lies over the macro band, so its group stops 1.5 um
-  below the band's keep-out, 6.2 um from the centroid, and also serves the
-  issue-lane registers.
+  decode-lane control registers', are drawn towards it until they lie within the
+  anchor limit (8.5 um, 10 um in the power revision).
 - Every group holds 16 spares: two scan flops, two NAND2, two NOR2, AND2, OR2, two
   inverters, AO22, OA22, XOR2, BUFx2, BUFx4 and a hold-delay cell, with its own
   tie-low and tie-high cells and one scan-enable buffer. Every spare input is on the
@@ -493,43 +494,32 @@ Spare groups
   logic cells within 10 um.
 - Each spare flop hangs on the leaf net of the nearest flop whose clock reaches
   ``clk`` through buffers only (the APB flop: the APB clock mux), never on a leaf
-  behind a clock gate. D is on tie-low, and the flops fill the eight chains up to
-  977 or 978, each in front of the nearest rising-edge flop of a chain with room.
-- The scan-enable buffer takes the nearest SE pin's net of the released tree among
-  those under 140 ps of transition, so that no released tree net passes the
-  transition target.
+  behind a clock gate. D is on tie-low, and the flops go into the eight chains, each
+  in front of the nearest rising-edge flop of a chain with room.
+- The scan-enable buffer takes the nearest SE pin's net of the tree among those under
+  140 ps of transition, so that no tree net passes the transition target.
 - A group whose site lies in the matrix region joins the region's cell group, since
   the legalizer keeps other cells out of a region. Start cells are locked during
   legalization and none moves. Hold ends under 4 ps get delay cells, then the
   changed nets are routed again, and fill, extraction, GDS and the views follow.
 
-DRAIN in metal
-~~~~~~~~~~~~~~
+DRAIN
+~~~~~
 
 - The RTL, model and testbench change only as ``eco/drain.patch``, applied after the
   single-issue patch to copies under ``build/metal/src``. The register bit joins
   ``class_enable``, its synchronizer stages join ``u_class_en_sync``, and the
   synchronized bit is ANDed into the D input of both ready registers, in front of
   their reset term.
-- ``make metal`` runs ``eco/metal.tcl`` on a copy of the spare database. It finds the
-  change point by the nets that the single-issue bit was built from and reconnects
-  17 spares: 13 in the APB-region group (the register on the APB clock, its write
-  mux, read-back and synchronizer), a buffer in each of two groups on the way south,
-  and an AND2 and an AO22 in the lane group in front of the two ready registers.
-- The changed nets lose their wiring. In a routing copy, every other net becomes
-  special wiring, which the router treats as fixed metal, so only the 29 changed nets
-  are routed. Their wiring is spliced into the reconnected layout, which is read back,
-  checked for DRC and antennas and timed (``eco/metal_hold.py``, ``eco/metal_route.tcl``,
-  ``eco/metal_finish.tcl``). No cell, fill included, is added, removed, moved or
-  resized, and the M8 and M9 mesh keeps its wiring.
-- Sign-off compares the metal netlist with a resynthesis of the twice-patched RTL.
-  ``make metal-eq-held`` proves a copy with the DRAIN register and both stages held
-  at 0 equal to the spare netlist.
+- ``make metal`` synthesizes the twice-patched copy, lays it out in ``build/metal``
+  with the final-figure constraints and ``flow/metal/settings.tcl`` (the settings of
+  the single-issue database) and adds the spare groups in ``build/metal/spare``.
+  Sign-off compares the routed netlist with the synthesis of the twice-patched RTL.
 
 Power revision
 --------------
 
-Sign-off puts the metal-change database at 78.6 mW over the workload's steady window,
+Sign-off puts the metal-change database at 79.1 mW over the workload's steady window,
 62.9 mW of it in the twelve macros. The macro's Liberty charges 1.345 pJ on every edge
 of ``rclk`` and ``wclk``, enabled or not, which is 2.15 mW a pin at 800 MHz and
 51.6 mW for the 24 pins, and both pins took the free-running ``clk``. In the steady
@@ -537,8 +527,7 @@ window each issue lane reads one bank of its copy, so six of the twelve read por
 idle on every cycle, and with no traffic all 24 ports are. The power revision,
 ``sphene_sch_lp``, gates those clocks. It is a new implementation of the metal-change
 database's function (single-issue and ``DRAIN``) at 800 MHz and the final figures, in
-the same outline, pins and pin order, with spare groups. The six released databases
-and their scripts stay as they are.
+the same outline, pins and pin order, with spare groups.
 
 Sources and gates
 ~~~~~~~~~~~~~~~~~
@@ -587,8 +576,8 @@ of release 1.3, and ``make lp-reference-check`` compares them with the base's pl
 DEF.
 
 - Placement puts each macro gate on its macro's clock pin, and legalization takes it to
-  the nearest free site. The gated macro clocks arrive up to 40 ps (SS) after the
-  payload input registers and 57 ps after the issue registers, which sign-off times. The clock tree stage sizes it to ``ICGx8DC``, since a macro
+  the nearest free site. The gated macro clocks arrive up to 59.3 ps (SS) after the
+  payload input registers and 65.2 ps after the issue registers, which sign-off times. The clock tree stage sizes it to ``ICGx8DC``, since a macro
   clock pin loads 25 fF and the wrapper's ``ICGx1`` gives about 268 ps of transition
   there at SS, and hangs its clock pin on a leaf buffer of its own on the register
   tree. ``make lp-macro-clock`` reports the arrival at each macro clock pin against
@@ -598,9 +587,9 @@ DEF.
   loop, and in the first run legalization then undid 41 ps of the setup repair after
   the tree, leaving +28.9 ps at routing. The revision therefore repairs setup again on
   the legal places, with setup margins of 15 ps at placement, 20 ps after the tree and
-  30 ps at routing. Sign-off reads +51.9 ps of setup and +3.3 ps of hold on the
-  database with spares, against +55.9 and +3.7 ps for the integration database
-  (``runs/2026-12-23-lp-implementation.rst``).
+  30 ps at routing. Sign-off reads +64.9 ps of setup and +1.3 ps of hold on the
+  database with spares, against +71.1 and +2.2 ps for the metal-change database
+  (``runs/2026-12-23-core-reset-sync.rst``).
 - Repair after the tree removed port buffers of the APB address inputs that lie on no
   critical path, so the revision keeps them (``port_buffers_kept``).
 - The spare stage runs with its released rules on the routed revision. Its start
@@ -612,14 +601,15 @@ Power
 ~~~~~
 
 Six idle read ports at 2.15 mW predicted about 65.7 mW over the steady window, and
-sign-off reads 66.46 mW against the locked goal of 68.0 mW. The macros fell by
-12.9 mW, the registers by 0.7 mW, and the 119 gates and their leaves added 1.2 mW to
-the clock tree (``runs/2026-12-23-lp-signoff.rst``). With no traffic every port and
+sign-off reads 66.5 mW against the locked goal of 68.0 mW and 79.1 mW for the
+metal-change database: the macros fell by 12.9 mW, the registers by 0.8 mW, and the
+119 gates and their leaves added 1.2 mW to the clock tree
+(``runs/2026-12-23-core-reset-sync.rst``). With no traffic every port and
 every row is idle, so the idle window gains far more. The project's own script
 measures both windows on both databases at sign-off's corner, parasitics and macro
-assumption (``make power-baseline``, ``make lp-power``, and
-``runs/2026-12-23-lp-power.rst`` and ``runs/2026-12-23-lp-power.rst`` for the
-figures). The power rests on the macro's typical-only view and is an estimate.
+assumption (``make power-baseline``, ``make lp-power``); its figures in
+``runs/2026-12-23-lp-power.rst`` are of the databases before the core-reset
+synchronizer. The power rests on the macro's typical-only view and is an estimate.
 
 Proof
 ~~~~~
@@ -639,10 +629,10 @@ Configuration          Database                             Limits
 =====================  ===================================  ==================================
 ``sphene_sch``         routed base, ``build/layout``         base figures (5 ps, 300 ps)
 ``sphene_sch_eco``     final-figure ECO, ``build/eco``       final figures (10 ps, 220 ps)
-``sphene_sch_eco2``    single-issue ECO, ``build/eco2``      final figures (10 ps, 220 ps)
+``sphene_sch_eco2``    single-issue, ``build/eco2/layout``   final figures (10 ps, 220 ps)
 ``sphene_sch_900``     900 MHz grade, ``build/g900``         final figures at 1.111 ns
 ``sphene_sch_spare``   spare cells, ``build/spare``          final figures (10 ps, 220 ps)
-``sphene_sch_metal``   metal-only change, ``build/metal``    final figures (10 ps, 220 ps)
+``sphene_sch_metal``   DRAIN, ``build/metal/spare``          final figures (10 ps, 220 ps)
 ``sphene_sch_lp``      power revision, ``build/lp/spare``    final figures, power goal 68 mW
 =====================  ===================================  ==================================
 

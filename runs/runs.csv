@@ -52,3 +52,14 @@ lp-2,149b103,48,power revision routed,+35.8,0,+3.6,0,0,7914.9,57538,legal_repair
 lp-3,pre-ab270c8,48,power revision routed,+61.4,0,+1.4,0,0,7953.9,58009,routing margin 40 ps; hold at FF fell to +1.4 ps and 471 more cells; not taken further
 lp-4,ab270c8,48,power revision with spares,+51.9,0,+3.3,0,0,7972.4,57975,routing margin 30 ps; flow +48.7 ps routed; 513 spares in 32 groups; sign-off at 0f67b46 SIGNOFF PASS (29 passed; faults 5 of 5) with 66.46 mW against 78.63 mW
 ci-lp,8dc4d60,48,.ci/run,,,,,,,,empty HOME; passed in 1521 s beside a four-thread simulation build; an earlier run on 0f67b46 beside the revision's sign-off and spare checks passed in 2014 s
+base-m1,pre-4938818,48,GDS,58.2,0,5.7,0,0,7462.3,53674,core-reset synchronizer; outline grown to 17144 um2 by the 46% rule and scan_in[6] without port buffer; sign-off FAIL (goals die_area_um2; electrical port_buffers) at +64.4 / +5.5 ps
+base-m2,386b01b,48,GDS,41.3,0,4.5,0,0,7570.7,55351,release outline and port buffers kept (flow/base/settings.tcl); sign-off +47.9 / +1.9 ps; 24 passed; faults 5/5 in a run of its own after the scan-shift object folder fix
+eco-m2,386b01b,48,ECO to final figures,41.6,0,4.1,0,0,7571.8,55360,eco.tcl on base-m2: 29 upsized and 9 delay cells; 38 instances touched; own checks pass; not signed off
+eco2-m1,0775b32,48,single-issue new layout (stopped),,,,,,,,route stopped: scan-in pin behind a CKINVDC repeater taken for an unconstrained endpoint; check fixed in flow/common.tcl
+eco2-m2,0775b32,48,single-issue new layout,45.6,0,2.4,0,0,7750.4,57894,power revision repair settings; sign-off stopped after slack failed hold by 1.2 ps at FF on one scan-in pin
+eco2-m3,939f01a,48,single-issue new layout,45.0,0,0.8,0,0,,,hold repaired with 8 ps in hand
+metal-m1,0775b32,48,DRAIN new layout with spares,76.4,0,5.6,0,0,7812.7,57079,twice-patched RTL laid out afresh then spare stage; sign-off OPEN (bench coverage mutants gatesim open) at +71.1 / +2.2 ps and 79.1 mW
+lp-m1,0775b32,48,power revision with spares,64.5,0,6.1,0,0,7912.1,57342,released settings rebuilt; sign-off FAIL clocks (4 spare-flop clock pins 65.1 ps at TT) at +64.9 / +1.3 ps and 66.5 mW
+lp-m2,a6b2ee2,48,power revision with spares,64.5,0,6.1,0,0,,,spare flops on the ungated leaf whose buffer is nearest; partial sign-off clocks still FAIL 63.55 ps at 6 pins; reverted in aeb125c
+g900-m1,pre-0775b32,48,900 MHz grade global route,-68.7,-3908.6,7.5,,,,,stopped before detailed routing (limit -30 ps); worst path cleared[30] to memory_issued across leaves 46 ps apart
+g900-m2,pre-0775b32,48,900 MHz grade global route,-68.7,-3908.6,7.5,,,,,clock_max_skew 15: tree skew unchanged (46 ps); setting taken back

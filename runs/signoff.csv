@@ -2,19 +2,19 @@ name,figure,value
 sphene_sch,bench_issues_per_cycle,2
 sphene_sch,bench_steady_end_ns,2891.9
 sphene_sch,bench_steady_start_ns,391.9
-sphene_sch,cell_area_um2,7389.95
+sphene_sch,cell_area_um2,7570.69
 sphene_sch,core_area_um2,16411.4
 sphene_sch,die_area_um2,16977.3
-sphene_sch,excepted_endpoints,260
+sphene_sch,excepted_endpoints,250
 sphene_sch,exceptions,15
-sphene_sch,hold_slack_ns,0.005961
+sphene_sch,hold_slack_ns,0.001919
 sphene_sch,max_delays_ns,1.25
 sphene_sch,period_ns,1.25
-sphene_sch,power_mw,78.5257
-sphene_sch,setup_slack_ns,0.065235
-sphene_sch,synth_cells,40886
-sphene_sch,timed_endpoints,49821
-sphene_sch,wire_length_um,561362
+sphene_sch,power_mw,78.7233
+sphene_sch,setup_slack_ns,0.047932
+sphene_sch,synth_cells,42401
+sphene_sch,timed_endpoints,49833
+sphene_sch,wire_length_um,608562
 sphene_sch_900,bench_issues_per_cycle,2
 sphene_sch_900,bench_single_issues_per_cycle,1
 sphene_sch_900,bench_steady_end_ns,2570.3
@@ -71,36 +71,36 @@ sphene_sch_lp,bench_issues_per_cycle,2
 sphene_sch_lp,bench_single_issues_per_cycle,1
 sphene_sch_lp,bench_steady_end_ns,2891.9
 sphene_sch_lp,bench_steady_start_ns,391.9
-sphene_sch_lp,cell_area_um2,7972.39
+sphene_sch_lp,cell_area_um2,7911.97
 sphene_sch_lp,core_area_um2,16411.4
 sphene_sch_lp,die_area_um2,16977.3
-sphene_sch_lp,excepted_endpoints,258
+sphene_sch_lp,excepted_endpoints,288
 sphene_sch_lp,exceptions,15
-sphene_sch_lp,hold_slack_ns,0.003321
+sphene_sch_lp,hold_slack_ns,0.001336
 sphene_sch_lp,max_delays_ns,1.25
 sphene_sch_lp,period_ns,1.25
-sphene_sch_lp,power_mw,66.4626
-sphene_sch_lp,setup_slack_ns,0.051896
-sphene_sch_lp,synth_cells,41746
-sphene_sch_lp,timed_endpoints,50409
-sphene_sch_lp,wire_length_um,623451
+sphene_sch_lp,power_mw,66.5135
+sphene_sch_lp,setup_slack_ns,0.064918
+sphene_sch_lp,synth_cells,41192
+sphene_sch_lp,timed_endpoints,50421
+sphene_sch_lp,wire_length_um,591386
 sphene_sch_metal,bench_issues_per_cycle,2
 sphene_sch_metal,bench_single_issues_per_cycle,1
 sphene_sch_metal,bench_steady_end_ns,2891.9
 sphene_sch_metal,bench_steady_start_ns,391.9
-sphene_sch_metal,cell_area_um2,7465.03
+sphene_sch_metal,cell_area_um2,7812.69
 sphene_sch_metal,core_area_um2,16411.4
 sphene_sch_metal,die_area_um2,16977.3
-sphene_sch_metal,excepted_endpoints,268
+sphene_sch_metal,excepted_endpoints,266
 sphene_sch_metal,exceptions,15
-sphene_sch_metal,hold_slack_ns,0.003748
+sphene_sch_metal,hold_slack_ns,0.00219
 sphene_sch_metal,max_delays_ns,1.25
 sphene_sch_metal,period_ns,1.25
-sphene_sch_metal,power_mw,78.6293
-sphene_sch_metal,setup_slack_ns,0.055915
-sphene_sch_metal,synth_cells,42519
-sphene_sch_metal,timed_endpoints,50043
-sphene_sch_metal,wire_length_um,563294
+sphene_sch_metal,power_mw,79.0629
+sphene_sch_metal,setup_slack_ns,0.071138
+sphene_sch_metal,synth_cells,42143
+sphene_sch_metal,timed_endpoints,50064
+sphene_sch_metal,wire_length_um,599618
 sphene_sch_spare,bench_issues_per_cycle,2
 sphene_sch_spare,bench_single_issues_per_cycle,1
 sphene_sch_spare,bench_steady_end_ns,2891.9
