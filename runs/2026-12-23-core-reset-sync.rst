@@ -1,5 +1,5 @@
 Core reset on the APB side: two-flop synchronizer, rebuild and sign-off
-======================================================================
+=======================================================================
 
 The APB unit took the output of its core-reset synchronizer, which asserts
 asynchronously, as data in ``read_pending``, ``snapshot_request``, ``snapshot_index``,
@@ -114,23 +114,23 @@ takes the spare stage. Flow figures at SS (setup) and FF (hold) on the routed la
 ==============  ==============================================================  =========  ========
 Run             Settings and outcome                                            Setup      Hold
 ==============  ==============================================================  =========  ========
-base-m1         base settings; die grown to 17,144 um2 (goal 17,000) and no    +58.2 ps   +5.7 ps
+base-m1         base settings; die grown to 17,144 um2 (goal 17,000) and no     +58.2 ps   +5.7 ps
                 port buffer on ``scan_in[6]``; sign-off FAIL on both
-base-m2         ``flow/base/settings.tcl``: release outline (401 x 2807,       +41.3 ps   +4.5 ps
+base-m2         ``flow/base/settings.tcl``: release outline (401 x 2807,        +41.3 ps   +4.5 ps
                 46.4% at the start) and port buffers kept; 55,351 cells
-eco-m2          ``eco/eco.tcl`` on base-m2: 29 drivers upsized, 9 delay cells,  +41.6 ps   +4.1 ps
+eco-m2          ``eco/eco.tcl`` on base-m2: 29 upsized, 9 delay cells,          +41.6 ps   +4.1 ps
                 38 instances touched (0.07%), worst transition 197.3 ps
-eco2-m1         single-issue, new implementation; route stopped: a scan-in     -          -
+eco2-m1         single-issue, new implementation; route stopped: a scan-in      -          -
                 pin behind a CKINVDC repeater taken for an unconstrained end
-eco2-m2         same, with the endpoint check fixed                            +45.6 ps   +2.4 ps
-metal-m1        twice-patched RTL, new implementation, then spares             +76.4 ps   +5.6 ps
-lp-m1           power revision with its released settings, then spares        +64.5 ps   +6.1 ps
-lp-m2           lp-m1 with spare flops on the leaf whose buffer is nearest     +64.5 ps   +6.1 ps
-g900-m1         900 MHz grade, released settings: -37.4 ps at placement,       -68.7 ps   -
+eco2-m2         same, with the endpoint check fixed                             +45.6 ps   +2.4 ps
+metal-m1        twice-patched RTL, new implementation, then spares              +76.4 ps   +5.6 ps
+lp-m1           power revision with its released settings, then spares          +64.5 ps   +6.1 ps
+lp-m2           lp-m1 with spare flops on the leaf whose buffer is nearest      +64.5 ps   +6.1 ps
+g900-m1         900 MHz grade, released settings: -37.4 ps at placement,        -68.7 ps   -
                 -51.1 ps after the tree, -84.7 ps on global routes, -68.7 ps
                 after repair; detailed routing not started (limit -30 ps)
-g900-m2         g900-m1 with the tree's skew bound at 15 ps: the tree came out  -68.7 ps   -
-                the same (46 ps skew), so the setting was taken back
+g900-m2         g900-m1 with the tree's skew bound at 15 ps: the tree came      -68.7 ps   -
+                out the same (46 ps skew), so the setting was taken back
 ==============  ==============================================================  =========  ========
 
 The grade's worst path runs from ``u_dep_matrix.cleared[30]`` to
@@ -144,27 +144,45 @@ Sign-off
 Whole sign-off runs, one at a time, with ``--record``; the verdict counts checks.
 Slack is the worst over modes and corners (setup at SS, hold at FF).
 
-====================  ============================================  ===========  ==========  ========================
-Configuration         Verdict                                       Setup, hold  IR, power   Worst transition SS/TT/FF
-====================  ============================================  ===========  ==========  ========================
-``sphene_sch`` (m1)   FAIL: electrical (``scan_in[6]`` port         +64.4, +5.5  2.32%,      238.5 / 160.2 / 136.5
-                      buffer), goals (die 17,144 um2), gate level;               78.5 mW
-                      bench, coverage, mutants open
-``sphene_sch`` (m2)   FAIL: faults, 4 of 5 (``crossed_scan_chains``  +47.9, +1.9  2.32%,      273.8 / 192.3 / 154.4
-                      could not link in its copy); bench,                        78.7 mW
-                      coverage, mutants, gate level open; 24
-                      passed
-``sphene_sch_metal``  OPEN: 26 passed, bench, coverage, mutants,    +71.1, +2.2  1.28%,      201.9 / 138.6 / 120.3
-                      gate level open; faults 4 of 4; frozen 5                   79.1 mW
-                      of 5
-``sphene_sch_lp``     FAIL: clocks (4 spare-flop clock pins at      +64.9, +1.3  1.06%,      188.6 / 135.9 / 122.2
-                      65.1 ps at TT, limit 60); bench, coverage,                 66.5 mW
-                      mutants, gate level open; 24 passed;
-                      faults 5 of 5; goals 3 of 3
-``sphene_sch_eco2``   stopped after slack failed hold by 1.2 ps     (hold -1.2)  -           -
-(m2)                  (below); electrical, equiv, rtl, crossings,
-                      lvs, drc, power passed before that
-====================  ============================================  ===========  ==========  ========================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 12 12 14
+
+   * - Configuration
+     - Verdict
+     - Setup, hold (ps)
+     - IR, power
+     - Worst transition SS/TT/FF (ps)
+   * - ``sphene_sch`` (m1)
+     - FAIL: electrical (``scan_in[6]`` port buffer), goals (die 17,144 um2), gate level; bench, coverage, mutants open
+     - +64.4, +5.5
+     - 2.32%, 78.5 mW
+     - 238.5 / 160.2 / 136.5
+   * - ``sphene_sch`` (m2)
+     - FAIL: faults 4 of 5 (``crossed_scan_chains`` could not link in its copy); bench, coverage, mutants, gate level open; 24 passed
+     - +47.9, +1.9
+     - 2.32%, 78.7 mW
+     - 273.8 / 192.3 / 154.4
+   * - ``sphene_sch_metal``
+     - OPEN: 26 passed; bench, coverage, mutants, gate level open; faults 4 of 4; frozen 5 of 5
+     - +71.1, +2.2
+     - 1.28%, 79.1 mW
+     - 201.9 / 138.6 / 120.3
+   * - ``sphene_sch_lp``
+     - FAIL: clocks (4 spare-flop clock pins at 65.1 ps at TT, limit 60); bench, coverage, mutants, gate level open; 24 passed; faults 5 of 5; goals 3 of 3
+     - +64.9, +1.3
+     - 1.06%, 66.5 mW
+     - 188.6 / 135.9 / 122.2
+   * - ``sphene_sch_eco2`` (m2)
+     - stopped after slack failed hold by 1.2 ps (below); electrical, equiv, rtl, crossings, lvs, drc and power had passed
+     - hold -1.2
+     - -
+     - -
+   * - ``sphene_sch_eco2`` (m3)
+     - FAIL: slack (hold -1.4 ps at FF on one scan-in pin), faults 3 of 4 (``flop_beside_its_sibling`` left the chains balanced); bench, coverage, mutants, gate level open; 23 passed
+     - +54.8, -1.4
+     - 1.28%, 79.0 mW
+     - 202.7 / 154.5 / 136.3
 
 The base (m2) fault was run again on its own after scan shift took a fresh object
 folder (``signoff run ... --only faults``): 5 of 5. The power revision's
@@ -178,7 +196,11 @@ The single-issue database's first sign-off (eco2-m2) failed hold by 1.2 ps at FF
 one scan-in pin (``u_apb.u_counters.idle_count[31]`` to
 ``u_insert.g_entry[27].stored[1]/SI``), where the flow's extraction had +2.4 ps. It
 was stopped there; ``flow/eco2/settings.tcl`` repairs hold with 8 ps in hand instead
-of 5 (eco2-m3), and the spare database was rebuilt on it.
+of 5 (eco2-m3), and the spare database was rebuilt on it. Its sign-off still read
+-1.4 ps on the same pin, which the flow's extraction does not show, and its planted
+fault ``flop_beside_its_sibling``, written for the ECO's stitching, left the new
+layout's chains balanced. Both are listed in ``tb/pending``; a delay cell at that pin
+by a scripted ECO stage on the routed database is still to come.
 
 
 Own checks
@@ -193,17 +215,17 @@ All passed unless a line says otherwise.
 - ECO (m2): 38 instances touched (0.07%), no untouched cell moved; equal to the base
   netlist register by register; scan 7,755; capture 64 of 64; unknown outputs 0;
   SLVT 24.2%; hold buffers 1.88%; reset use; views, models within 0.66 ps.
-- Single-issue (m2, before the hold fix): equal to the patched RTL (with its own
-  synthesis's stages as hints; with the base's the proof ended without an answer);
-  the copy with bit 4 held at 0 equal to the ECO netlist with the scan outputs taken
-  off both (with them on it failed at ``scan_out[2]``, since the chains differ; without
-  the ties it fails at ``apb_prdata[4]``); scan 7,758; capture 64 of 64; unknown
-  outputs 0; SLVT 19.6%; hold buffers 2.59%; floorplan and released outline, macros and
-  pins; reset use; moved bench.
-- Spare (on eco2-m2): 642 instances touched (1.11%), reach and leaves, proof against
+- Single-issue (m3): equal to the patched RTL (with its own synthesis's stages as
+  hints; with the base's the proof ended without an answer); the copy with bit 4 held
+  at 0 equal to the ECO netlist with the scan outputs taken off both (with them on it
+  failed at ``scan_out[2]``, since the chains differ; without the ties it fails at
+  ``apb_prdata[4]``); scan 7,758; capture 64 of 64; unknown outputs 0; SLVT 21.0%;
+  hold buffers 2.55%; floorplan and released outline, macros and pins; reset use;
+  moved bench.
+- Spare (on eco2-m3): 636 instances touched (1.09%), reach and leaves, proof against
   the patched RTL (with the single-issue synthesis's stages; with the base's it ended
-  without an answer), unknown outputs 0, scan 7,823, capture 64 of 64, SLVT 19.6%,
-  hold buffers 2.60%, floorplan, spare report, reset use.
+  without an answer), unknown outputs 0, scan 7,823, capture 64 of 64, SLVT 20.9%,
+  hold buffers 2.55%, floorplan, spare report, reset use.
 - Metal change: 628 instances touched (1.11%); reach and leaves; proof against the
   twice-patched RTL; unknown outputs 0 with the readies from the APB reset; scan
   7,826; capture 64 of 64; SLVT 22.2%; hold buffers 2.38%; released outline, macros and
@@ -217,6 +239,14 @@ All passed unless a line says otherwise.
   rebuilt lp-m1 bit for bit, and the spare checks, macro gates, reset use and the
   released outline, macros and pins ran again on it and passed.
 
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` in a fresh clone failed on a6b2ee2 at ``make
+bench-moved``, whose gate-level check needs netlists that CI does not build; CI now
+runs the moved bench's bench, coverage and mutant checks only, and passed on a1b2fd0
+(the tree of 559c5c5) in 2,864 s beside sign-off runs.
 
 Not done
 --------

@@ -63,3 +63,4 @@ lp-m1,0775b32,48,power revision with spares,64.5,0,6.1,0,0,7912.1,57342,released
 lp-m2,a6b2ee2,48,power revision with spares,64.5,0,6.1,0,0,,,spare flops on the ungated leaf whose buffer is nearest; partial sign-off clocks still FAIL 63.55 ps at 6 pins; reverted in aeb125c
 g900-m1,pre-0775b32,48,900 MHz grade global route,-68.7,-3908.6,7.5,,,,,stopped before detailed routing (limit -30 ps); worst path cleared[30] to memory_issued across leaves 46 ps apart
 g900-m2,pre-0775b32,48,900 MHz grade global route,-68.7,-3908.6,7.5,,,,,clock_max_skew 15: tree skew unchanged (46 ps); setting taken back
+ci-reset-sync,a1b2fd0,48,.ci/run,,,,,,,,empty HOME; passed in 2864 s beside sign-off runs; tree equal to 559c5c5; the run before on a6b2ee2 failed at bench-moved's gate-level check, which needs netlists that CI does not build

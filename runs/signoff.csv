@@ -53,20 +53,19 @@ sphene_sch_eco2,bench_issues_per_cycle,2
 sphene_sch_eco2,bench_single_issues_per_cycle,1
 sphene_sch_eco2,bench_steady_end_ns,2891.9
 sphene_sch_eco2,bench_steady_start_ns,391.9
-sphene_sch_eco2,cell_area_um2,7393.01
-sphene_sch_eco2,cells_touched,10
+sphene_sch_eco2,cell_area_um2,7795.36
 sphene_sch_eco2,core_area_um2,16411.4
 sphene_sch_eco2,die_area_um2,16977.3
-sphene_sch_eco2,excepted_endpoints,262
+sphene_sch_eco2,excepted_endpoints,248
 sphene_sch_eco2,exceptions,15
-sphene_sch_eco2,hold_slack_ns,0.003955
+sphene_sch_eco2,hold_slack_ns,-0.001434
 sphene_sch_eco2,max_delays_ns,1.25
 sphene_sch_eco2,period_ns,1.25
-sphene_sch_eco2,power_mw,78.53
-sphene_sch_eco2,setup_slack_ns,0.055954
-sphene_sch_eco2,synth_cells,42436
-sphene_sch_eco2,timed_endpoints,49839
-sphene_sch_eco2,wire_length_um,561677
+sphene_sch_eco2,power_mw,79.0181
+sphene_sch_eco2,setup_slack_ns,0.054847
+sphene_sch_eco2,synth_cells,42950
+sphene_sch_eco2,timed_endpoints,49851
+sphene_sch_eco2,wire_length_um,615501
 sphene_sch_lp,bench_issues_per_cycle,2
 sphene_sch_lp,bench_single_issues_per_cycle,1
 sphene_sch_lp,bench_steady_end_ns,2891.9
