@@ -45,8 +45,8 @@ base          ``make route gds``              ``constraints/*.sdc``            `
                                                                                ``build/layout/sphene_sch.gds``
 ECO           ``make eco eco-gds``            ``build/eco/constraints/*.sdc``  ``build/eco/13_eco.odb``,
                                                                                ``build/eco/sphene_sch.gds``
-single-issue  ``make eco2 eco2-gds``          ``build/eco/constraints/*.sdc``  ``build/eco2/layout/12_finish.odb``,
-                                                                               ``build/eco2/layout/sphene_sch.gds``
+single-issue  ``make eco2 eco2-gds``          ``build/eco/constraints/*.sdc``  ``build/eco2/hold/13_hold.odb``,
+                                                                               ``build/eco2/hold/sphene_sch.gds``
 spare         ``make spare``,                 ``build/eco/constraints/*.sdc``  ``build/spare/15_spare.odb``,
               ``make spare-gds``                                               ``build/spare/sphene_sch.gds``
 metal change  ``make metal``                  ``build/eco/constraints/*.sdc``  ``build/metal/spare/15_spare.odb``,
@@ -65,7 +65,10 @@ The single-issue and metal-change databases are synthesized from the patched RTL
 (``eco/single_issue.patch``, and ``eco/drain.patch`` after it) and laid out with the
 final-figure constraints and the settings in ``flow/eco2/settings.tcl`` and
 ``flow/metal/settings.tcl``, in the outline, rows, macro places and pins of the
-base. Their netlists are proved equal to the patched RTL (``make eco2-eq``, and the
+base. The single-issue layout then takes a hold stage, ``eco/hold_eco.tcl`` on a
+copy of the routed database, which puts a delay cell in front of each hold end that
+the flow's extraction reads under 4 ps at FF (two scan-in pins) and routes only their
+nets again. Their netlists are proved equal to the patched RTL (``make eco2-eq``, and the
 spare stage's proof for the metal change), and the single-issue netlist with bit 4
 held at 0 equal to the ECO netlist (``make eq-held``). Their sign-off configurations
 are ``signoff/sphene_sch_eco2.toml`` and ``signoff/sphene_sch_metal.toml``. The

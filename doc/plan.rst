@@ -349,7 +349,13 @@ came after release 1.1 and is implemented from synthesis to GDS in ``build/eco2`
   constraints and ``flow/eco2/settings.tcl``: the outline, rows and multi-cut macro
   via stacks of the 900 MHz grade, the port buffers kept through repair after the
   tree, and setup repaired once more on the legal places with margins of 15, 20 and
-  30 ps at placement, after the tree and at routing, as in the power revision.
+  30 ps at placement, after the tree and at routing, as in the power revision. Hold
+  is repaired with 8 ps in hand.
+- A hold stage, ``eco/hold_eco.tcl``, then runs on a copy of the routed database
+  (``build/eco2/hold``): a delay cell goes in front of each hold end that the flow's
+  extraction reads under 4 ps, the new cells are legalized with every other cell
+  locked, and only their nets are routed again. Sign-off's extraction read one
+  scan-in pin 2.2 ps worse than the flow's, below zero, where the flow's read +0.8 ps.
 
 The database has its own configuration, ``signoff/sphene_sch_eco2.toml``, at the
 final figures. Until the core-reset synchronizer it was a functional ECO of ten cells
@@ -453,7 +459,7 @@ Part                 Database                             Configuration
 ===================  ===================================  ==========================
 800 MHz, fallback    base, ``build/layout``               ``sphene_sch``
 800 MHz              final-figure ECO, ``build/eco``      ``sphene_sch_eco``
-800 MHz, one issue   single-issue, ``build/eco2/layout``  ``sphene_sch_eco2``
+800 MHz, one issue   single-issue, ``build/eco2/hold``    ``sphene_sch_eco2``
 900 MHz              grade, ``build/g900``                ``sphene_sch_900``
 800 MHz, spares      spare cells, ``build/spare``         ``sphene_sch_spare``
 800 MHz, DRAIN       metal change, ``build/metal/spare``  ``sphene_sch_metal``
@@ -629,7 +635,7 @@ Configuration          Database                             Limits
 =====================  ===================================  ==================================
 ``sphene_sch``         routed base, ``build/layout``         base figures (5 ps, 300 ps)
 ``sphene_sch_eco``     final-figure ECO, ``build/eco``       final figures (10 ps, 220 ps)
-``sphene_sch_eco2``    single-issue, ``build/eco2/layout``   final figures (10 ps, 220 ps)
+``sphene_sch_eco2``    single-issue, ``build/eco2/hold``     final figures (10 ps, 220 ps)
 ``sphene_sch_900``     900 MHz grade, ``build/g900``         final figures at 1.111 ns
 ``sphene_sch_spare``   spare cells, ``build/spare``          final figures (10 ps, 220 ps)
 ``sphene_sch_metal``   DRAIN, ``build/metal/spare``          final figures (10 ps, 220 ps)

@@ -39,10 +39,13 @@ ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
 ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/$(TOP).v
 ECO2_LAYOUT_DIR := $(ECO2_DIR)/layout
 ECO2_PLACED_DEF := $(ECO2_LAYOUT_DIR)/9_stitch.def
-ECO2_DATABASE := $(ECO2_LAYOUT_DIR)/12_finish.odb
-ECO2_ROUTED_DEF := $(ECO2_LAYOUT_DIR)/12_finish.def
-ECO2_NETLIST := $(ECO2_LAYOUT_DIR)/12_finish.v
-ECO2_GDS := $(ECO2_LAYOUT_DIR)/$(TOP).gds
+ECO2_FINISH_DATABASE := $(ECO2_LAYOUT_DIR)/12_finish.odb
+ECO2_HOLD_DIR := $(ECO2_DIR)/hold
+ECO2_DATABASE := $(ECO2_HOLD_DIR)/13_hold.odb
+ECO2_ROUTED_DEF := $(ECO2_HOLD_DIR)/13_hold.def
+ECO2_NETLIST := $(ECO2_HOLD_DIR)/13_hold.v
+ECO2_GDS := $(ECO2_HOLD_DIR)/$(TOP).gds
+ECO2_PICTURE := $(ECO2_HOLD_DIR)/$(TOP)_routed.png
 ECO2_MAKE = $(MAKE) SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(ECO2_RTL_FILES)" SYNTH_SDC=$(ECO_SDC_DIR)/func.sdc \
 	LAYOUT_DIR=$(ECO2_LAYOUT_DIR) LAYOUT_FUNC_SDC=$(ECO_SDC_DIR)/func.sdc LAYOUT_SHIFT_SDC=$(ECO_SDC_DIR)/shift.sdc \
 	LAYOUT_CAPTURE_SDC=$(ECO_SDC_DIR)/capture.sdc GRADE_SETTINGS=$(ECO2_SETTINGS) \
@@ -59,10 +62,36 @@ eco2-place: eco2-synth
 eco2-route: eco2-place
 	$(ECO2_MAKE) picture route congestion-picture
 
+# HOLD STAGE
+# Delay cells at the hold ends that the flow's extraction reads under 4 ps, on a copy
+# of the routed database, as a scripted stage (eco/hold_eco.tcl). Sign-off's extraction
+# read one scan-in pin 2.2 ps worse than the flow's, below zero.
+ECO2_HOLD_INPUTS := eco/hold_eco.tcl $(LAYOUT_COMMON) $(ECO2_SETTINGS) $(ECO2_LAYOUT_DIR)/12_finish.def $(ECO_SDC)
+ECO2_HOLD_ENV = env FLOW_HOME=$(FLOW_HOME) NETLIST=$(ECO2_SYNTH_NETLIST) LAYOUT_DIR=$(ECO2_HOLD_DIR) PIN_DIR=pins \
+	FUNC_SDC=$(ECO_SDC_DIR)/func.sdc SHIFT_SDC=$(ECO_SDC_DIR)/shift.sdc GRADE_SETTINGS=$(ECO2_SETTINGS) \
+	START_DATABASE=$(ECO2_HOLD_DIR)/12_finish.odb STAGE=13_hold
+
+$(ECO2_HOLD_DIR)/13_hold.sha: FORCE $(ECO2_FINISH_DATABASE) $(ECO_SDC)
+	$(call stamp,$@,$(ECO2_HOLD_INPUTS),$(PNR_VERSION) $(PNR))
+
+$(ECO2_DATABASE): $(ECO2_HOLD_DIR)/13_hold.sha
+	@rm -f $@
+	cp $(ECO2_FINISH_DATABASE) $(ECO2_HOLD_DIR)/12_finish.odb
+	$(ECO2_HOLD_ENV) $(PNR) eco/hold_eco.tcl > $(ECO2_HOLD_DIR)/13_hold.log 2>&1 || { tail -n 40 $(ECO2_HOLD_DIR)/13_hold.log; exit 1; }
+	@grep -h "^hold eco:" $(ECO2_HOLD_DIR)/13_hold.log | grep -v "nets to route again"
+
+$(ECO2_ROUTED_DEF) $(ECO2_NETLIST): $(ECO2_DATABASE)
+
 eco2: eco2-route
+	$(MAKE) $(ECO2_DATABASE)
+
+$(ECO2_GDS) $(ECO2_PICTURE) &: $(ECO2_ROUTED_DEF) flow/gds.py flow/settings.tcl
+	env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py --def $(ECO2_ROUTED_DEF) \
+		--top $(TOP) --out $(ECO2_GDS) --picture $(ECO2_PICTURE) > $(ECO2_HOLD_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO2_HOLD_DIR)/gds.log; exit 1; }
+	@grep -h "^gds:" $(ECO2_HOLD_DIR)/gds.log
 
 eco2-gds: eco2
-	$(ECO2_MAKE) gds
+	$(MAKE) $(ECO2_GDS)
 
 # EQUIVALENCE WITH THE PATCHED RTL
 # The routed netlist against the patched RTL, with the stages of its own synthesis
@@ -119,7 +148,7 @@ eco2-checks: $(ECO2_ROUTED_DEF) $(ECO2_NETLIST)
 	$(MAKE) scan-capture CAPTURE_NETLIST=$(ECO2_NETLIST) CAPTURE_NAME=eco2
 	$(MAKE) capture-report-eco2
 	$(MAKE) vt-share VT_DESIGN=$(ECO2_ROUTED_DEF)
-	$(MAKE) hold-share HOLD_DESIGN=$(ECO2_ROUTED_DEF)
+	$(MAKE) hold-share HOLD_DESIGN=$(ECO2_ROUTED_DEF) HOLD_PATTERN='hold[0-9]+|hold_eco[0-9]+'
 	$(MAKE) eco2-floorplan-check eco2-reference-check
 	$(MAKE) reset-use RESET_USE_NETLIST=$(ECO2_NETLIST) RESET_USE_NAME=eco2
 	$(MAKE) bench-edges BENCH_EDGES_DESIGN=$(ECO2_SRC)/design.json BENCH_EDGES_NAME=eco2

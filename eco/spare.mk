@@ -70,7 +70,7 @@ spare-report: $(foreach corner,slow fast,$(foreach mode,func shift capture,$(SPA
 # equivalence with the single-issue RTL, unknown outputs, scan shift and capture,
 # the capture timing by class, the SLVT and hold-buffer shares, the floorplan and
 # scan targets and the spare report.
-SPARE_HOLD_PATTERN := hold[0-9]+|eco_hold[0-9]+|eco2_hold[0-9]*|spare_hold[0-9]*
+SPARE_HOLD_PATTERN := hold[0-9]+|eco_hold[0-9]+|eco2_hold[0-9]*|hold_eco[0-9]+|spare_hold[0-9]*
 
 .PHONY: spare-touch spare-eq spare-floorplan-check spare-checks
 

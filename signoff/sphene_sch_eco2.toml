@@ -70,12 +70,12 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after the floorplan, and the RTL ties scan_out low"
 
 # FILES
-# The database is synthesized from the patched RTL and laid out afresh, so its own
-# synthesis is the reference.
+# The database is synthesized from the patched RTL, laid out afresh and given two
+# delay cells by the hold stage, so its own synthesis is the reference.
 [files]
 synth = "build/eco2/synth/sphene_sch.v"
-def = "build/eco2/layout/12_finish.def"
-gds = "build/eco2/layout/sphene_sch.gds"
+def = "build/eco2/hold/13_hold.def"
+gds = "build/eco2/hold/sphene_sch.gds"
 
 # STRUCTURE
 [[allow]]
@@ -94,28 +94,28 @@ to_ns = "steady_end_ns"
 # Make is told (-o) not to rebuild the damaged file from its sources.
 [[fault]]
 name = "flop_beside_its_sibling"
-build = "python3 tests/faults/restitch_flop.py build/eco2/layout/12_finish.def --flop 'u_apb.u_class_en_sync.first_stage\\[4\\]$_SDFF_PP0_' --ahead-of 'u_apb.u_class_en_sync.second_stage\\[4\\]$_DFF_P_'"
-command = "make -o build/eco2/layout/12_finish.def eco2-floorplan-check"
+build = "python3 tests/faults/restitch_flop.py build/eco2/hold/13_hold.def --flop 'u_apb.class_enable\\[4\\]$_SDFFE_PP0P_' --ahead-of 'u_apb.u_class_en_sync.first_stage\\[4\\]$_SDFF_PP0_'"
+command = "make -o build/eco2/hold/13_hold.def eco2-floorplan-check"
 says = "are not balanced"
-needs = ["build/eco2/layout/12_finish.def", "build/layout/1_floorplan.def"]
+needs = ["build/eco2/hold/13_hold.def", "build/layout/1_floorplan.def"]
 
 [[fault]]
 name = "crossed_scan_chains"
-build = "python3 tests/faults/cross_chains.py build/eco2/layout/12_finish.v"
-command = "make -o build/eco2/layout/12_finish.v scan-shift SCAN_NETLIST=build/eco2/layout/12_finish.v"
+build = "python3 tests/faults/cross_chains.py build/eco2/hold/13_hold.v"
+command = "make -o build/eco2/hold/13_hold.v scan-shift SCAN_NETLIST=build/eco2/hold/13_hold.v"
 says = "scan shift: FAIL"
-needs = ["build/eco2/layout/12_finish.v"]
+needs = ["build/eco2/hold/13_hold.v"]
 
 [[fault]]
 name = "crossed_scan_chains_in_capture"
-build = "python3 tests/faults/cross_chains.py build/eco2/layout/12_finish.v"
-command = "make scan-capture CAPTURE_NETLIST=build/eco2/layout/12_finish.v CAPTURE_NAME=eco2"
+build = "python3 tests/faults/cross_chains.py build/eco2/hold/13_hold.v"
+command = "make scan-capture CAPTURE_NETLIST=build/eco2/hold/13_hold.v CAPTURE_NAME=eco2"
 says = "scan capture: FAIL"
-needs = ["build/eco2/layout/12_finish.v"]
+needs = ["build/eco2/hold/13_hold.v"]
 
 [[fault]]
 name = "dropped_credit_reset"
-build = "python3 tests/faults/drop_reset.py build/eco2/layout/12_finish.v"
-command = "make eco2-src xprop-netlist XPROP_NETLIST=build/eco2/layout/12_finish.v XPROP_NAME=eco2 'XPROP_RTL_FILES=$(ECO2_RTL_FILES)'"
+build = "python3 tests/faults/drop_reset.py build/eco2/hold/13_hold.v"
+command = "make eco2-src xprop-netlist XPROP_NETLIST=build/eco2/hold/13_hold.v XPROP_NAME=eco2 'XPROP_RTL_FILES=$(ECO2_RTL_FILES)'"
 says = "core control unknown: iss1_valid"
-needs = ["build/eco2/layout/12_finish.v"]
+needs = ["build/eco2/hold/13_hold.v"]

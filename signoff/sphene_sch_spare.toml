@@ -79,7 +79,7 @@ gds = "build/spare/sphene_sch.gds"
 
 # FROZEN
 [frozen]
-start = "build/eco2/layout/12_finish.def"
+start = "build/eco2/hold/13_hold.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # SPARES
@@ -129,10 +129,10 @@ needs = ["build/spare/15_spare.v"]
 
 [[fault]]
 name = "moved_start_cell"
-build = "python3 tests/faults/move_cell.py build/eco2/layout/12_finish.def build/spare/15_spare.def"
-command = "make -o build/eco2/layout/12_finish.def -o build/spare/15_spare.def spare-touch"
+build = "python3 tests/faults/move_cell.py build/eco2/hold/13_hold.def build/spare/15_spare.def"
+command = "make -o build/eco2/hold/13_hold.def -o build/spare/15_spare.def spare-touch"
 says = "untouched cells moved: 1,"
-needs = ["build/eco2/layout/12_finish.def", "build/spare/15_spare.def"]
+needs = ["build/eco2/hold/13_hold.def", "build/spare/15_spare.def"]
 
 [[fault]]
 name = "dropped_credit_reset"
