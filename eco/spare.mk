@@ -15,6 +15,7 @@ SPARE_XPROP_FLAGS :=
 SPARE_CHECK_FLAGS :=
 SPARE_FLOORPLAN_CHECK := python3 checks/floorplan_check.py --def
 SPARE_ANCHOR_LIMIT := 8.5
+SPARE_LEAF_REACH :=
 SPARE_DATABASE := $(SPARE_DIR)/15_spare.odb
 SPARE_ROUTED_DEF := $(SPARE_DIR)/15_spare.def
 SPARE_NETLIST := $(SPARE_DIR)/15_spare.v
@@ -23,13 +24,14 @@ SPARE_GROUPS := $(SPARE_DIR)/15_spare_groups.tsv
 SPARE_GDS := $(SPARE_DIR)/$(TOP).gds
 SPARE_PICTURE := $(SPARE_DIR)/$(TOP)_routed.png
 SPARE_ENV = env FLOW_HOME=$(FLOW_HOME) NETLIST=$(ECO_NETLIST) LAYOUT_DIR=$(SPARE_DIR) PIN_DIR=pins \
-	FUNC_SDC=$(ECO_SDC_DIR)/func.sdc SHIFT_SDC=$(ECO_SDC_DIR)/shift.sdc SPARE_ANCHOR_LIMIT=$(SPARE_ANCHOR_LIMIT)
+	FUNC_SDC=$(ECO_SDC_DIR)/func.sdc SHIFT_SDC=$(ECO_SDC_DIR)/shift.sdc SPARE_ANCHOR_LIMIT=$(SPARE_ANCHOR_LIMIT) \
+	SPARE_LEAF_REACH=$(SPARE_LEAF_REACH)
 SPARE_INPUTS := eco/spare.tcl $(LAYOUT_COMMON) $(SPARE_START_DEF) $(ECO_SDC)
 
 .PHONY: spare spare-gds
 
 $(SPARE_DIR)/15_spare.sha: FORCE $(SPARE_START_DATABASE) $(ECO_SDC)
-	$(call stamp,$@,$(SPARE_INPUTS),$(PNR_VERSION) $(PNR) $(SPARE_ANCHOR_LIMIT))
+	$(call stamp,$@,$(SPARE_INPUTS),$(PNR_VERSION) $(PNR) $(SPARE_ANCHOR_LIMIT) $(SPARE_LEAF_REACH))
 
 $(SPARE_DATABASE): $(SPARE_DIR)/15_spare.sha
 	@rm -f $@

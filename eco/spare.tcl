@@ -10,6 +10,8 @@ set strip_offset 4.0                     ;# um from the macro keep-out down to t
 set band_gap 3.0                         ;# um from the macro keep-out up to the first row above the band
 set top_gap 8.5                          ;# um from the core's top edge down to the last row
 set anchor_limit [setting_from_environment SPARE_ANCHOR_LIMIT 8.5] ;# um from a register set's centroid to the nearest group
+set leaf_reach [setting_from_environment SPARE_LEAF_REACH ""] ;# um from a group to its leaf's buffer, beyond which the group's flops get a clock buffer of their own; empty: never
+set leaf_buffer_cell BUFx6f_ASAP7_75t_L   ;# a size of the tree's own buffers
 set anchor_reach 6.0                     ;# um that a group moved for a register set ends within
 set band_drop 1.5                        ;# um below the macro keep-out for a centroid over the band
 set enable_slew_cap 140                  ;# ps on a scan enable net before a group's buffer joins it
@@ -510,6 +512,43 @@ proc region_group {point} {
   return NULL
 }
 
+# OWN LEAF BUFFERS
+# Where the nearest ungated flop's leaf buffer lies farther than the reach from a
+# group, the wire from it would slow that leaf. The group's flops of that domain then
+# hang on a clock buffer of their own, placed beside the leaf's buffer and fed from the
+# leaf, so that the long wire is driven by the new buffer alone.
+set own_leaves {}
+proc own_leaf {group domain leaf point} {
+  if {$::leaf_reach eq ""} {
+    return $leaf
+  }
+  if {[dict exists $::own_leaves $group $domain]} {
+    return [dict get $::own_leaves $group $domain]
+  }
+  set driver [net_driver $leaf]
+  if {$driver eq "NULL"} {
+    error "clock leaf [$leaf getName] has no driver"
+  }
+  set driver_point [centre [$driver getInst]]
+  set gap [manhattan $point $driver_point]
+  if {$gap <= $::leaf_reach} {
+    return $leaf
+  }
+  set buffer [add_cell $::leaf_buffer_cell clkbuf_spare_${group}_$domain $driver_point]
+  set region_cells [region_group $driver_point]
+  if {$region_cells ne "NULL"} {
+    $region_cells addInst $buffer
+  }
+  connect $buffer A $leaf
+  set net [add_net clknet_spare_${group}_$domain]
+  $net setSigType CLOCK
+  connect $buffer Y $net
+  dict set ::own_leaves $group $domain $net
+  puts [format "spare: group %s, %s leaf %s has its buffer %.1f um away; own buffer %s beside it" \
+    $group $domain [$leaf getName] $gap [$buffer getName]]
+  return $net
+}
+
 set group_flops {}
 set group_leaves {}
 set group_index 0
@@ -555,7 +594,7 @@ foreach target $targets {
     lappend spares $inst
     if {$cell eq "SDFHx1"} {
       set domain [expr {$kind eq "dff2" ? "apb" : "clk"}]
-      set leaf [nearest_leaf $domain $target]
+      set leaf [own_leaf $group $domain [nearest_leaf $domain $target] $target]
       connect $inst CLK $leaf
       connect $inst D $low
       connect $inst SE $enable

@@ -40,16 +40,24 @@ if {[llength $cells] == 0} {
 }
 
 # CLOCK ARRIVAL
-# Each spare flop against the other sinks of its leaf.
+# Each spare flop against the other sinks of its leaf. A flop on a clock buffer of
+# its group's own is held against the sinks of the leaf that feeds that buffer.
 foreach inst $cells {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
   set name [$inst getName]
   set leaf [[$inst findITerm CLK] getNet]
+  set own_buffer NULL
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkbuf_spare_* [[$iterm getInst] getName]]} {
+      set own_buffer [$iterm getInst]
+      set leaf [[$own_buffer findITerm A] getNet]
+    }
+  }
   set arrivals {}
   foreach iterm [$leaf getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $inst || [$iterm getInst] eq $own_buffer} {
       continue
     }
     set pin [get_pins -quiet [$iterm getName]]

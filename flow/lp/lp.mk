@@ -84,7 +84,11 @@ lp-macro-clock:
 # stages as hints. In the revision the issue-lane registers' centroid lies 9.1 um from
 # the lane group, and under the stage's released anchor limit of 8.5 um a second strip
 # group moved towards them and left logic cells 25.1 um from every group. The revision
-# takes the reach check's own 10 um as the anchor limit.
+# takes the reach check's own 10 um as the anchor limit. Most flops north-west of the
+# matrix sit behind the row gates, so the nearest ungated flop to two groups there has
+# its leaf buffer 54 to 80 um away; on that leaf the wire took four spare-flop clock
+# pins to 65.1 ps at TT against sign-off's 60 ps. A group whose leaf buffer lies more
+# than 50 um off gets a clock buffer of its own beside that buffer.
 LP_SPARE_DIR := $(LP_DIR)/spare
 LP_SPARE_DATABASE := $(LP_SPARE_DIR)/15_spare.odb
 LP_SPARE_DEF := $(LP_SPARE_DIR)/15_spare.def
@@ -93,7 +97,8 @@ LP_SPARE_GDS := $(LP_SPARE_DIR)/$(TOP).gds
 LP_SPARE_MAKE = $(MAKE) SPARE_DIR=$(LP_SPARE_DIR) SPARE_NAME=lp-spare SPARE_START_DATABASE=$(LP_ROUTED_DATABASE) \
 	SPARE_START_DEF=$(LP_ROUTED_DEF) SPARE_SRC_TARGET=lp-src SPARE_RTL_FILES="$(LP_RTL_FILES)" \
 	SPARE_EQ_FLAGS="SYNTH_DIR=$(LP_SYNTH_DIR)" SPARE_XPROP_FLAGS="XPROP_FLAGS=--readies-need-apb-reset" \
-	SPARE_CHECK_FLAGS="CHECK_DIR=$(LP_CHECK_DIR)" SPARE_FLOORPLAN_CHECK="$(LP_FLOORPLAN_CHECK)" SPARE_ANCHOR_LIMIT=10
+	SPARE_CHECK_FLAGS="CHECK_DIR=$(LP_CHECK_DIR)" SPARE_FLOORPLAN_CHECK="$(LP_FLOORPLAN_CHECK)" SPARE_ANCHOR_LIMIT=10 \
+	SPARE_LEAF_REACH=50
 
 .PHONY: lp-spare lp-spare-checks
 lp-spare: lp
