@@ -5,7 +5,10 @@ LAYOUT_FUNC_SDC := constraints/func.sdc
 LAYOUT_SHIFT_SDC := constraints/shift.sdc
 LAYOUT_CAPTURE_SDC := constraints/capture.sdc
 GRADE_SETTINGS := flow/base/settings.tcl
-LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(GRADE_SETTINGS)
+# GRADE_SCRIPTS names further files that the stages read for a grade, such as an RC
+# script that its settings file names.
+GRADE_SCRIPTS ?=
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(GRADE_SETTINGS) $(GRADE_SCRIPTS)
 LAYOUT_ENV = env FLOW_HOME=$(FLOW_HOME) NETLIST=$(SYNTH_NETLIST) LAYOUT_DIR=$(LAYOUT_DIR) \
 	FUNC_SDC=$(LAYOUT_FUNC_SDC) SHIFT_SDC=$(LAYOUT_SHIFT_SDC) PIN_DIR=pins $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS))
 PIN_ORDER := pins/south.csv pins/west.csv pins/north.csv

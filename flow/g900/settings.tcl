@@ -25,3 +25,7 @@ set cts_setup_margin 15
 
 # ROUTING
 set route_setup_margin 15
+
+# REPAIR PRICE
+# The grade's RC script also sets the price of speed in the repairs (tools/g900_rc.tcl).
+set rc_script tools/g900_rc.tcl
