@@ -35,20 +35,20 @@ sphene_sch_900,wire_length_um,585207
 sphene_sch_eco,bench_issues_per_cycle,2
 sphene_sch_eco,bench_steady_end_ns,2891.9
 sphene_sch_eco,bench_steady_start_ns,391.9
-sphene_sch_eco,cell_area_um2,7391.16
-sphene_sch_eco,cells_touched,85
+sphene_sch_eco,cell_area_um2,7571.79
+sphene_sch_eco,cells_touched,57
 sphene_sch_eco,core_area_um2,16411.4
 sphene_sch_eco,die_area_um2,16977.3
-sphene_sch_eco,excepted_endpoints,260
+sphene_sch_eco,excepted_endpoints,250
 sphene_sch_eco,exceptions,15
-sphene_sch_eco,hold_slack_ns,0.003955
+sphene_sch_eco,hold_slack_ns,0.003899
 sphene_sch_eco,max_delays_ns,1.25
 sphene_sch_eco,period_ns,1.25
-sphene_sch_eco,power_mw,78.5271
-sphene_sch_eco,setup_slack_ns,0.065252
-sphene_sch_eco,synth_cells,52770
-sphene_sch_eco,timed_endpoints,49821
-sphene_sch_eco,wire_length_um,561403
+sphene_sch_eco,power_mw,78.7236
+sphene_sch_eco,setup_slack_ns,0.048448
+sphene_sch_eco,synth_cells,55351
+sphene_sch_eco,timed_endpoints,49833
+sphene_sch_eco,wire_length_um,608367
 sphene_sch_eco2,bench_issues_per_cycle,2
 sphene_sch_eco2,bench_single_issues_per_cycle,1
 sphene_sch_eco2,bench_steady_end_ns,2891.9

@@ -80,23 +80,22 @@ gds = "build/eco/sphene_sch.gds"
 [frozen]
 start = "build/layout/12_finish.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# Drivers of the scan enable tree that the ECO upsized and legalization then moved
-# by one to a few sites, since the larger cell no longer fit on its old site.
+# Drivers that the ECO upsized and legalization then moved, by at most 2 um, since the
+# larger cell no longer fit on its old site.
 except = [
-  "load_slew23211", "load_slew23220", "rebuffer13", "rebuffer18", "rebuffer25", "rebuffer30",
-  "rebuffer47", "rebuffer94", "rebuffer102", "rebuffer190", "rebuffer192", "rebuffer247",
-  "rebuffer258", "rebuffer259", "rebuffer267", "rebuffer272", "rebuffer274", "rebuffer299",
-  "rebuffer303", "rebuffer317", "rebuffer329", "rebuffer341", "rebuffer355", "rebuffer370",
-  "rebuffer372", "rebuffer433", "rebuffer465", "rebuffer8539", "rebuffer8559", "rebuffer8580",
+  "_22773_", "load_slew23294", "load_slew23297", "load_slew23308", "load_slew23310",
+  "load_slew23311", "rebuffer113", "rebuffer127", "rebuffer183", "rebuffer23335", "rebuffer294",
+  "rebuffer35", "rebuffer364", "rebuffer366", "rebuffer374", "rebuffer4975", "rebuffer8182",
+  "rebuffer84", "rebuffer9355",
 ]
-reason = "the 30 upsized drivers that legalization moved next to their old sites; every other start cell stays where it was"
+reason = "the 19 upsized drivers that legalization moved next to their old sites; every other start cell stays where it was"
 
 # TARGETS OF THE ECO
-# At most 3% of the base's 52,782 instances added, removed, resized or moved.
+# At most 3% of the base's 55,363 instances added, removed, resized or moved.
 [[goal]]
 figure = "cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 1583
+max = 1660
 
 # PLANTED FAULTS
 # Each is planted in a copy of the built layouts and caught by one of the own checks.
