@@ -64,3 +64,8 @@ lp-m2,a6b2ee2,48,power revision with spares,64.5,0,6.1,0,0,,,spare flops on the 
 g900-m1,pre-0775b32,48,900 MHz grade global route,-68.7,-3908.6,7.5,,,,,stopped before detailed routing (limit -30 ps); worst path cleared[30] to memory_issued across leaves 46 ps apart
 g900-m2,pre-0775b32,48,900 MHz grade global route,-68.7,-3908.6,7.5,,,,,clock_max_skew 15: tree skew unchanged (46 ps); setting taken back
 ci-reset-sync,a1b2fd0,48,.ci/run,,,,,,,,empty HOME; passed in 2864 s beside sign-off runs; tree equal to 559c5c5; the run before on a6b2ee2 failed at bench-moved's gate-level check, which needs netlists that CI does not build
+eco2-h1,abfcb2f,48,single-issue hold stage on the routed layout,45.0,0,6.44,0,0,,58349,two delay cells at hold ends under 4 ps in the flow's extraction (one read -1.4 ps by sign-off); sign-off OPEN (bench coverage mutants gatesim open) at +54.8 / +6.1 ps
+lp-m3,977197a,48,power revision with spares,57.4,0,4.05,0,0,,,far spare groups g20 g21 g26 on clock buffers of their own (leaf reach 50 um); sign-off clocks 46.5 ps worst at TT
+g900-m3a,pre-ad0c805,48,900 MHz grade global route,-68.7,-3908.6,4.6,,,,,price of speed given as an environment variable: every figure as g900-m1; the router does not read it
+g900-m3,34d68db,48,900 MHz grade global route,-38.7,-264.2,5.3,0,,,53390,price of speed 20% of area per 1% of period in the grade's RC script: -25.5 ps at placement and -37.0 ps after the tree; not routed (limit -30 ps)
+ci-s13,c957a46,48,.ci/run,,,,,,,,empty HOME; passed in 2076 s beside sign-off runs

@@ -53,12 +53,12 @@ sphene_sch_eco2,bench_issues_per_cycle,2
 sphene_sch_eco2,bench_single_issues_per_cycle,1
 sphene_sch_eco2,bench_steady_end_ns,2891.9
 sphene_sch_eco2,bench_steady_start_ns,391.9
-sphene_sch_eco2,cell_area_um2,7795.36
+sphene_sch_eco2,cell_area_um2,7795.5
 sphene_sch_eco2,core_area_um2,16411.4
 sphene_sch_eco2,die_area_um2,16977.3
 sphene_sch_eco2,excepted_endpoints,248
 sphene_sch_eco2,exceptions,15
-sphene_sch_eco2,hold_slack_ns,-0.001434
+sphene_sch_eco2,hold_slack_ns,0.006133
 sphene_sch_eco2,max_delays_ns,1.25
 sphene_sch_eco2,period_ns,1.25
 sphene_sch_eco2,power_mw,79.0181
