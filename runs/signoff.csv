@@ -104,16 +104,16 @@ sphene_sch_spare,bench_issues_per_cycle,2
 sphene_sch_spare,bench_single_issues_per_cycle,1
 sphene_sch_spare,bench_steady_end_ns,2891.9
 sphene_sch_spare,bench_steady_start_ns,391.9
-sphene_sch_spare,cell_area_um2,7465.03
+sphene_sch_spare,cell_area_um2,7867.67
 sphene_sch_spare,core_area_um2,16411.4
 sphene_sch_spare,die_area_um2,16977.3
-sphene_sch_spare,excepted_endpoints,266
+sphene_sch_spare,excepted_endpoints,252
 sphene_sch_spare,exceptions,15
-sphene_sch_spare,hold_slack_ns,0.003747
+sphene_sch_spare,hold_slack_ns,0.003159
 sphene_sch_spare,max_delays_ns,1.25
 sphene_sch_spare,period_ns,1.25
-sphene_sch_spare,power_mw,78.6278
-sphene_sch_spare,setup_slack_ns,0.055914
-sphene_sch_spare,synth_cells,42436
-sphene_sch_spare,timed_endpoints,50034
-sphene_sch_spare,wire_length_um,562938
+sphene_sch_spare,power_mw,79.1181
+sphene_sch_spare,setup_slack_ns,0.057617
+sphene_sch_spare,synth_cells,42950
+sphene_sch_spare,timed_endpoints,50046
+sphene_sch_spare,wire_length_um,616710
