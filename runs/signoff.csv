@@ -70,19 +70,19 @@ sphene_sch_lp,bench_issues_per_cycle,2
 sphene_sch_lp,bench_single_issues_per_cycle,1
 sphene_sch_lp,bench_steady_end_ns,2891.9
 sphene_sch_lp,bench_steady_start_ns,391.9
-sphene_sch_lp,cell_area_um2,7911.97
+sphene_sch_lp,cell_area_um2,7912.55
 sphene_sch_lp,core_area_um2,16411.4
 sphene_sch_lp,die_area_um2,16977.3
 sphene_sch_lp,excepted_endpoints,288
 sphene_sch_lp,exceptions,15
-sphene_sch_lp,hold_slack_ns,0.001336
+sphene_sch_lp,hold_slack_ns,0.00134
 sphene_sch_lp,max_delays_ns,1.25
 sphene_sch_lp,period_ns,1.25
-sphene_sch_lp,power_mw,66.5135
-sphene_sch_lp,setup_slack_ns,0.064918
+sphene_sch_lp,power_mw,66.5297
+sphene_sch_lp,setup_slack_ns,0.064845
 sphene_sch_lp,synth_cells,41192
 sphene_sch_lp,timed_endpoints,50421
-sphene_sch_lp,wire_length_um,591386
+sphene_sch_lp,wire_length_um,591511
 sphene_sch_metal,bench_issues_per_cycle,2
 sphene_sch_metal,bench_single_issues_per_cycle,1
 sphene_sch_metal,bench_steady_end_ns,2891.9
