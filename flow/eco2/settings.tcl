@@ -27,7 +27,7 @@ set route_setup_margin 30
 # HOLD
 # The first layout with these settings kept +2.4 ps of hold at FF in the flow's
 # extraction, and sign-off's read -1.2 ps on one scan-in pin. Hold is repaired with
-# 8 ps in hand instead of 5; sign-off then read -1.4 ps on the same pin, which the
-# flow's extraction does not see, so a delay cell there by an ECO stage is still to
-# come.
+# 8 ps in hand instead of 5; sign-off then read -1.4 ps on the same pin, where the
+# routed layout's own extraction read +0.8 ps. The hold stage on the routed database
+# (eco/hold_eco.tcl) puts a delay cell at each end under 4 ps.
 set hold_margin 8
