@@ -140,8 +140,8 @@ differ from those of the other three databases.
 ============  ==============================  ===============================  ===================================
 Database      Built by                        Constraints                      Database and GDS
 ============  ==============================  ===============================  ===================================
-900 MHz       ``make g900`` (``make           ``constraints/g900/*.sdc``       ``build/g900/layout/12_finish.odb``,
-              g900-design`` for sign-off)                                      ``build/g900/layout/sphene_sch.gds``
+900 MHz       ``make g900`` (and              ``constraints/g900/*.sdc``       ``build/g900/layout/12_finish.odb``,
+              ``make g900-design``)                                            ``build/g900/layout/sphene_sch.gds``
 ============  ==============================  ===============================  ===================================
 
 What differs for the top:
@@ -173,8 +173,8 @@ software reads behaves on every ``clk`` edge as in the metal-change database.
 ============  ==============================  ===============================  ===================================
 Database      Built by                        Constraints                      Database and GDS
 ============  ==============================  ===============================  ===================================
-power         ``make lp``, then ``make        ``build/eco/constraints/*.sdc``  ``build/lp/spare/15_spare.odb``,
-revision      lp-spare``                                                       ``build/lp/spare/sphene_sch.gds``
+power         ``make lp``, then               ``build/eco/constraints/*.sdc``  ``build/lp/spare/15_spare.odb``,
+revision      ``make lp-spare``                                                ``build/lp/spare/sphene_sch.gds``
 ============  ==============================  ===============================  ===================================
 
 What differs for the top:

@@ -500,8 +500,12 @@ Spare groups
   logic cells within 10 um.
 - Each spare flop hangs on the leaf net of the nearest flop whose clock reaches
   ``clk`` through buffers only (the APB flop: the APB clock mux), never on a leaf
-  behind a clock gate. D is on tie-low, and the flops go into the eight chains, each
-  in front of the nearest rising-edge flop of a chain with room.
+  behind a clock gate. Where that leaf's buffer lies farther from the group than a
+  reach that a database may set (``SPARE_LEAF_REACH``; the power revision sets 50 um,
+  the others none), the group's flops of that domain hang instead on a ``BUFx6f`` of
+  their own, placed beside the leaf's buffer and fed from the leaf. D is on tie-low,
+  and the flops go into the eight chains, each in front of the nearest rising-edge
+  flop of a chain with room.
 - The scan-enable buffer takes the nearest SE pin's net of the tree among those under
   140 ps of transition, so that no tree net passes the transition target.
 - A group whose site lies in the matrix region joins the region's cell group, since
@@ -593,15 +597,22 @@ DEF.
   loop, and in the first run legalization then undid 41 ps of the setup repair after
   the tree, leaving +28.9 ps at routing. The revision therefore repairs setup again on
   the legal places, with setup margins of 15 ps at placement, 20 ps after the tree and
-  30 ps at routing. Sign-off reads +64.9 ps of setup and +1.3 ps of hold on the
+  30 ps at routing. Sign-off reads +64.8 ps of setup and +1.3 ps of hold on the
   database with spares, against +71.1 and +2.2 ps for the metal-change database
-  (``runs/2026-12-23-core-reset-sync.rst``).
+  (``runs/2026-12-24-hold-stage-and-spare-leaves.rst``,
+  ``runs/2026-12-23-core-reset-sync.rst``).
 - Repair after the tree removed port buffers of the APB address inputs that lie on no
   critical path, so the revision keeps them (``port_buffers_kept``).
 - The spare stage runs with its released rules on the routed revision. Its start
   database, folder and equivalence reference are make variables whose defaults are the
   released ones. Its leaf rule rejects every leaf behind a clock gate, the 24 gated
   macro clocks and the 95 row clocks included, and it reports how many it rejected.
+  Since most flops north-west of the matrix sit behind row gates, the nearest ungated
+  flop to groups g20 and g21 is on a leaf whose buffer lies 52 and 77 um off, and that
+  wire took four spare-flop clock pins to 65.1 ps at TT. The revision sets a leaf
+  reach of 50 um, which gives g20, g21 and g26 clock buffers of their own; sign-off's
+  clocks check then reads 46.5 ps at worst
+  (``runs/2026-12-24-hold-stage-and-spare-leaves.rst``).
 
 Power
 ~~~~~
