@@ -180,10 +180,9 @@ revision      ``make lp-spare``                                                `
 What differs for the top:
 
 - Power over the workload's steady window is 66.5 mW at sign-off, against 79.1 mW for
-  the metal-change database (``runs/2026-12-23-core-reset-sync.rst``). With no traffic
-  the project's own script gave 14.2 mW against 70.2 mW on the databases before the
-  core-reset synchronizer (``runs/2026-12-23-lp-power.rst``); it was not run again.
-  These rest on the macro's typical-only view and are estimates.
+  the metal-change database. With no traffic the project's own script gives 14.3 mW
+  against 70.4 mW (``runs/2026-12-24-hold-stage-and-spare-leaves.rst``). These rest on
+  the macro's typical-only view and are estimates.
 - The macro clock pins are clocked through their gates, up to 59.3 ps later than the
   payload input registers and 65.2 ps later than the issue registers at SS
   (``make lp-macro-clock``). The top sees only the

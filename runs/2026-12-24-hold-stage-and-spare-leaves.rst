@@ -156,8 +156,10 @@ All passed unless a line says otherwise.
   19.0%; hold buffers 2.88%; macro gates; released outline, macros and pins; reset
   use; views. The macro clock report is of the routed revision before the spare
   stage, which this change did not touch. The power script
-  (``make lp-power``) was started on it and had not finished when this record was
-  written.
+  (``make lp-power``, with the parasitics of the whole sign-off above): steady
+  66.51 mW (sign-off 66.53 mW), idle 14.28 mW against the limit of 20 mW, activity on
+  99.79% of the pins; the metal-change database beside it, 79.05 mW steady and
+  70.39 mW idle.
 - Metal change: its spare stage rebuilt bit for bit with the new stage script, so its
   checks and sign-off of ``runs/2026-12-23-core-reset-sync.rst`` stand.
 - The moved bench's gate-level check (``make bench-moved MOVED_CHECKS=gatesim``) on
@@ -183,8 +185,6 @@ Not done
 --------
 
 - The 900 MHz grade is not routed (above).
-- The power revision's own idle power on the database with the spare clock buffers
-  (above).
 - No release run; the tree at this commit is not a release.
 - No metal-only form of the change was made for silicon of release 1.5, whose spare
   database has a single spare flop on the APB clock in its APB group, where the
