@@ -624,9 +624,10 @@ metal-change database: the macros fell by 12.9 mW, the registers by 0.8 mW, and 
 (``runs/2026-12-23-core-reset-sync.rst``). With no traffic every port and
 every row is idle, so the idle window gains far more. The project's own script
 measures both windows on both databases at sign-off's corner, parasitics and macro
-assumption (``make power-baseline``, ``make lp-power``); its figures in
-``runs/2026-12-23-lp-power.rst`` are of the databases before the core-reset
-synchronizer. The power rests on the macro's typical-only view and is an estimate.
+assumption (``make power-baseline``, ``make lp-power``): 14.3 mW idle against 70.4 mW,
+within the specification's 20 mW
+(``runs/2026-12-24-hold-stage-and-spare-leaves.rst``). The power rests on the
+macro's typical-only view and is an estimate.
 
 Proof
 ~~~~~
