@@ -53,11 +53,6 @@ comma := ,
 # Four-state run of the RTL for the unknown-output check (checks/checks.mk).
 SIM_XPROP_CMD = poppy sim $(XPROP_FILES) --top xprop_tb --seed 1 --threads 1 --build-threads $(CHECK_THREADS)
 
-# The bench with its counter-read edges moved for the core-reset synchronizer
-# (checks/checks.mk). The check fills the fields in braces.
-SIM_BENCH_EDGES_CMD = poppy sim {files} --top {top} --timescale 1ns/1ps --seed 1 --threads 1 \
-	--build-threads $(CHECK_THREADS) {plusargs}
-
 # Four-state runs of the reset scenarios on a netlist and on its RTL (checks/checks.mk).
 # The check fills the fields in braces and runs CHECK_THREADS of them at a time.
 SIM_XPROP_NETLIST_CMD = poppy sim {files} --top {top} --seed {seed} -nospecify --threads 1 --build-threads 1 {plusargs}
