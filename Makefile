@@ -103,7 +103,6 @@ include flow/g900/g900.mk
 ci:
 	python3 -m pytest -q tests/test_model.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-	$(MAKE) bench-edges bench-moved MOVED_CHECKS=bench,coverage,mutants
 	$(MAKE) synth
 	$(MAKE) reset-use
 	$(MAKE) place
@@ -119,7 +118,6 @@ ci:
 	$(MAKE) metal-src
 	python3 -m pytest -q $(METAL_SRC)/tree/tests/test_model.py
 	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-metal
-	$(MAKE) bench-edges BENCH_EDGES_DESIGN=$(METAL_SRC)/design.json BENCH_EDGES_NAME=metal
 	$(MAKE) lp-src payload-assert-check
 	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-lp
 	$(MAKE) g900-place g900-design
@@ -146,7 +144,6 @@ SIGNOFF_FLAGS :=
 signoff: all
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks SCAN_NETLIST=$(ROUTED_NETLIST) RESET_USE_NETLIST=$(ROUTED_NETLIST)
-	$(MAKE) bench-moved
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(ROUTED_NETLIST) XPROP_NAME=base
 	$(MAKE) scan-capture CAPTURE_NETLIST=$(ROUTED_NETLIST) CAPTURE_NAME=base
 	$(MAKE) capture-report-base
@@ -160,7 +157,6 @@ signoff: all
 	$(MAKE) eco2-gds
 	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) eco2-checks
-	$(MAKE) bench-moved MOVED_CONFIG=$(ECO2_SIGNOFF_CONFIG) MOVED_DESIGN=$(ECO2_SRC)/design.json MOVED_NAME=eco2
 	$(MAKE) g900 g900-design
 	signoff run $(G900_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) g900-checks
@@ -171,9 +167,7 @@ signoff: all
 	$(MAKE) metal
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) metal-checks
-	$(MAKE) bench-moved MOVED_CONFIG=$(METAL_SIGNOFF_CONFIG) MOVED_DESIGN=$(METAL_SRC)/design.json MOVED_NAME=metal
 	$(MAKE) lp-spare
 	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) lp-checks
-	$(MAKE) bench-moved MOVED_CONFIG=$(LP_SIGNOFF_CONFIG) MOVED_DESIGN=$(LP_SRC)/design.json MOVED_NAME=lp
 	$(MAKE) views views-eco2 views-g900 views-spare views-metal views-lp

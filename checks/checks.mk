@@ -143,36 +143,4 @@ reset-use: $(RESET_USE_NETLIST)
 	python3 checks/reset_use.py --netlist $(RESET_USE_NETLIST) $(addprefix --liberty ,$(SYNTH_LIBS)) \
 		--sources $(RESET_USE_SOURCES) --name $(RESET_USE_NAME)
 
-# BENCH EDGES AROUND CORE RESET
-# The bench checks the counter-read edges around core reset of the design before the
-# APB side's two-flop synchronizer. checks/bench_edges.patch moves those checks by the
-# synchronizer's two pclk cycles and changes no other; this runs test=resets of the
-# moved bench on a design file's sources, the released ones by default, or
-# BENCH_EDGES_DESIGN=$(ECO2_SRC)/design.json BENCH_EDGES_NAME=eco2 and such.
-BENCH_EDGES_DESIGN ?= design.json
-BENCH_EDGES_NAME ?= base
-
-.PHONY: bench-edges
-bench-edges:
-	python3 checks/bench_edges.py --design $(BENCH_EDGES_DESIGN) --patch checks/bench_edges.patch \
-		--build $(CHECK_DIR)/bench-edges-$(BENCH_EDGES_NAME) --name $(BENCH_EDGES_NAME) \
-		--simulator '$(SIM_BENCH_EDGES_CMD)'
-
-# SIGN-OFF'S FUNCTION CHECKS ON THE MOVED BENCH
-# A copy of a configuration whose design file names the moved bench, run for the
-# bench, coverage, mutant and gate-level checks only: make bench-moved for the base, or
-# MOVED_CONFIG=$(LP_SIGNOFF_CONFIG) MOVED_DESIGN=$(LP_SRC)/design.json MOVED_NAME=lp.
-MOVED_CONFIG ?= $(SIGNOFF_CONFIG)
-MOVED_DESIGN ?= design.json
-MOVED_NAME ?= base
-MOVED_DIR := $(BUILD)/moved/$(MOVED_NAME)
-# The gate-level check needs the built netlists; CI, which builds none, leaves it out.
-MOVED_CHECKS ?= bench,coverage,mutants,gatesim
-
-.PHONY: bench-moved
-bench-moved:
-	python3 checks/moved_config.py --config $(MOVED_CONFIG) --design $(MOVED_DESIGN) --patch checks/bench_edges.patch \
-		--out $(MOVED_DIR)
-	signoff run $(MOVED_DIR)/$(notdir $(MOVED_CONFIG)) --only $(MOVED_CHECKS) --out $(MOVED_DIR)/signoff
-
-own-checks: xprop scan-shift vt-share hold-share reset-use bench-edges
+own-checks: xprop scan-shift vt-share hold-share reset-use

@@ -151,7 +151,6 @@ eco2-checks: $(ECO2_ROUTED_DEF) $(ECO2_NETLIST)
 	$(MAKE) hold-share HOLD_DESIGN=$(ECO2_ROUTED_DEF) HOLD_PATTERN='hold[0-9]+|hold_eco[0-9]+'
 	$(MAKE) eco2-floorplan-check eco2-reference-check
 	$(MAKE) reset-use RESET_USE_NETLIST=$(ECO2_NETLIST) RESET_USE_NAME=eco2
-	$(MAKE) bench-edges BENCH_EDGES_DESIGN=$(ECO2_SRC)/design.json BENCH_EDGES_NAME=eco2
 
 # HAND-OFF VIEWS
 $(eval $(call views,eco2,$(ECO2_DATABASE),$(ECO2_ROUTED_DEF),$(ECO2_NETLIST),$(ECO2_GDS),$(ECO_SDC_DIR)))

@@ -89,7 +89,6 @@ metal-checks: $(METAL_ROUTED_DEF) $(METAL_NETLIST)
 	$(METAL_SPARE_MAKE) spare-checks
 	$(MAKE) metal-reference-check
 	$(MAKE) reset-use RESET_USE_NETLIST=$(METAL_NETLIST) RESET_USE_NAME=metal
-	$(MAKE) bench-edges BENCH_EDGES_DESIGN=$(METAL_SRC)/design.json BENCH_EDGES_NAME=metal
 
 # HAND-OFF VIEWS
 $(eval $(call views,metal,$(METAL_DATABASE),$(METAL_ROUTED_DEF),$(METAL_NETLIST),$(METAL_GDS),$(ECO_SDC_DIR)))

@@ -2063,7 +2063,8 @@ module sphene_sch_tb;
     $display("resets: counter read right after core reset %s, data %0d", error ? "failed" : "completed", rdata);
     if (error && rdata !== 32'h0) fail("a failed counter read returned data");
     if (error && apb_waits != 0) fail("a counter read refused for core reset completed after wait states");
-    while (edge_now <= release_edge + 8) @(posedge clk);
+    // past the fourth pclk edge after the release, the last at which the APB side sees core reset
+    while (edge_now <= release_edge + 32) @(posedge clk);
     first_after = Never;
     for (int k = 0; k < program_length; k++) begin
       if (prog_accept[k] >= release_edge && prog_accept[k] < first_after) first_after = prog_accept[k];
@@ -2193,6 +2194,7 @@ module sphene_sch_tb;
     realtime start_edge;
     realtime ready_edge;
     realtime completing_edge;
+    realtime core_reset_seen;
 
     // FMA instructions held one at a time, so IDLE_CYCLES counts in every cycle
     start_program();
@@ -2204,15 +2206,16 @@ module sphene_sch_tb;
     release_program();
     write_class_en(4'he);
 
-    // counter reads set up at the first, second and third pclk edge after rst_n rises
-    for (int start = 1; start <= 3; start++) begin
+    // counter reads set up at the first to the fifth pclk edge after rst_n rises, after
+    // a core reset that the APB side has seen
+    for (int start = 1; start <= 5; start++) begin
       wait_held(held);
       core_reset_on();
       hold_next(held);
-      repeat (6) @(posedge clk);
+      repeat (14) @(posedge clk);
       release_after_pclk_rise(1'b1);
       repeat (start - 1) @(negedge pclk);
-      if (start < 3) begin
+      if (start < 5) begin
         apb_access(1'b0, AddrCounters + 12'(4 * CountIdle), 32'h0, 10, rdata, error, done);
         if (!done || !error || apb_waits != 0 || rdata !== 32'h0) begin
           fail($sformatf("counter read set up at pclk edge %0d after rst_n rose: done %b, pslverr %b, %0d waits, data %h",
@@ -2220,7 +2223,7 @@ module sphene_sch_tb;
         end
       end else begin
         check_counter(CountIdle, value);
-        $display("resets: read set up at the third pclk edge after rst_n rose gives IDLE_CYCLES %0d", value);
+        $display("resets: read set up at the fifth pclk edge after rst_n rose gives IDLE_CYCLES %0d", value);
       end
       start_edge = next_pclk_rise(core_release_time) + (start - 1) * 2.0 * PclkHalf;
       if (apb_setup_time + PclkHalf - start_edge > 0.01 || start_edge - apb_setup_time - PclkHalf > 0.01) begin
@@ -2229,8 +2232,9 @@ module sphene_sch_tb;
       end
     end
 
-    // Core reset asserting at every clk step across a counter read. A read whose apb_pready
-    // was raised before the reset asserted completes normally, the others end with pslverr.
+    // Core reset asserting at every clk step across a counter read. The APB side sees it
+    // two pclk cycles after it asserts, through its synchronizer. A read whose apb_pready
+    // was raised before then completes normally, the others end with pslverr.
     refused = 0;
     in_cycle = 0;
     completed = 0;
@@ -2246,6 +2250,7 @@ module sphene_sch_tb;
         end
       join
       while (!core_in_reset) @(posedge clk);
+      core_reset_seen = core_reset_time + 4.0 * PclkHalf;
       ready_edge = apb_end_time - PclkHalf;
       completing_edge = apb_end_time + PclkHalf;
       if (trace) begin
@@ -2256,14 +2261,14 @@ module sphene_sch_tb;
         fail($sformatf("counter read with core reset %0d clk edges into it never completes", step));
       end else if (error) begin
         refused++;
-        if (core_reset_time > ready_edge) fail("counter read ended with pslverr though core reset asserted after apb_pready rose");
+        if (core_reset_seen > ready_edge) fail("counter read ended with pslverr though core reset was seen after apb_pready rose");
         if (rdata !== 32'h0) fail($sformatf("counter read ended with pslverr and data %h", rdata));
       end else begin
-        if (core_reset_time < ready_edge) begin
-          fail($sformatf("counter read completed normally though core reset asserted %0.3f ns before apb_pready rose",
-                         ready_edge - core_reset_time));
+        if (core_reset_seen < ready_edge) begin
+          fail($sformatf("counter read completed normally though core reset was seen %0.3f ns before apb_pready rose",
+                         ready_edge - core_reset_seen));
         end
-        if (core_reset_time < completing_edge) in_cycle++;
+        if (core_reset_seen < completing_edge) in_cycle++;
         else completed++;
         compare_counter(CountIdle, rdata, apb_setup_edge - 4, snapshot_latest());
       end
@@ -2271,11 +2276,11 @@ module sphene_sch_tb;
       repeat (4) @(posedge clk);
       core_release_edge = edge_now;
       while (core_in_reset) @(posedge clk);
-      repeat (3) @(posedge pclk);
+      repeat (5) @(posedge pclk);
     end
     $display("resets: core reset swept across a counter read, %0d reads refused, %0d completed after it and %0d before it",
              refused, in_cycle, completed);
-    if (refused < 20 || in_cycle < 4 || completed < 2) fail("core reset sweep did not span the counter read");
+    if (refused < 4 || in_cycle < 4 || completed < 18) fail("core reset sweep did not span the counter read");
 
     // APB reset falling while a read of CLASS_EN completes clears the outputs at once
     wait_held(held);

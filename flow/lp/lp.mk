@@ -134,7 +134,6 @@ lp-checks: $(LP_SPARE_DEF) $(LP_SPARE_NETLIST)
 	$(MAKE) lp-gating-eq
 	$(MAKE) payload-assert-check
 	$(MAKE) reset-use RESET_USE_NETLIST=$(LP_SPARE_NETLIST) RESET_USE_NAME=lp
-	$(MAKE) bench-edges BENCH_EDGES_DESIGN=$(LP_SRC)/design.json BENCH_EDGES_NAME=lp
 	$(MAKE) lp-power
 
 # HAND-OFF VIEWS
