@@ -275,14 +275,14 @@ seen on the APB side complete in the first access-phase cycle. A read of a core
 counter otherwise holds ``apb_pready`` low until a snapshot of the counter has
 crossed into the ``pclk`` domain. It completes in the fourth ``pclk`` cycle after
 its setup phase, or the fifth when it follows another counter read at once. After
-a counter read that ended with ``apb_pslverr``, the next counter read completes in
-the fourth or fifth ``pclk`` cycle. The
-value is the count as it stood at a ``clk`` edge after the setup phase and at least
-three ``pclk`` cycles before the completing edge, because the acknowledge crosses a
-two-stage synchronizer before the value is taken. An access whose setup phase
-falls during the APB reset or its release starts at the third ``pclk`` edge that
-samples ``presetn`` high, and then completes as if its setup phase had ended at
-that edge.
+a counter read that ended with ``apb_pslverr`` or that the APB reset cut, the next
+counter read, or the same one held through the reset, completes in the fourth or
+fifth ``pclk`` cycle. The value is the count as it stood at a ``clk`` edge after the
+setup phase and at least three ``pclk`` cycles before the completing edge, because
+the acknowledge crosses a two-stage synchronizer before the value is taken. An
+access whose setup phase falls during the APB reset or its release, or that is held
+through it, starts at the third ``pclk`` edge that samples ``presetn`` high, and then
+completes as if its setup phase had ended at that edge.
 
 =======  ===================  ======  =====  ===========================================================================================
 Offset   Name                 Access  Reset  Content
@@ -399,8 +399,8 @@ Test mode
 
 With ``test_mode`` high, a clock mux moves the APB registers onto ``clk`` and the
 reset synchronizers are bypassed. A counter read then completes in the seventh
-``clk`` cycle after its setup phase, or the eleventh when it follows another
-counter read at once. With ``scan_en`` high, every register but the
+``clk`` cycle after its setup phase, or, if later, at the twelfth ``clk`` edge after
+the previous counter read completed. With ``scan_en`` high, every register but the
 reset synchronizers shifts on ``clk`` in eight chains from ``scan_in[n]`` to
 ``scan_out[n]``. Clock gates pass the clock while ``scan_en`` is high. In the RTL,
 ``scan_out`` is tied low and the chains are stitched in the layout.
