@@ -131,8 +131,8 @@ ci:
 # capture timing by class, the routed netlist's equivalence with the RTL, the clock
 # tree's port registers and insertion delay, and the floorplan targets. The ECO database
 # and the single-issue database follow under their own configurations, with the checks
-# of their own, then the 900 MHz grade, the spare database, the metal change and the
-# power revision, and the hand-off views of the seven databases come last. make signoff
+# of their own, then the spare database, the metal change, the power revision and the
+# 900 MHz grade, and the hand-off views of the seven databases come last. make signoff
 # SIGNOFF_FLAGS=--release holds every configuration to the release bars in the same run.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 ECO2_SIGNOFF_CONFIG := signoff/$(TOP)_eco2.toml
@@ -157,9 +157,6 @@ signoff: all
 	$(MAKE) eco2-gds
 	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) eco2-checks
-	$(MAKE) g900 g900-design
-	signoff run $(G900_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) g900-checks
 	$(MAKE) spare spare-gds spare-picture
 	signoff run $(SPARE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) spare-checks
@@ -170,4 +167,7 @@ signoff: all
 	$(MAKE) lp-spare
 	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) lp-checks
+	$(MAKE) g900 g900-design
+	signoff run $(G900_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) g900-checks
 	$(MAKE) views views-eco2 views-g900 views-spare views-metal views-lp

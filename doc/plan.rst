@@ -433,6 +433,24 @@ the legal placement, and setup and hold once more after the tree has been legali
 the 5% target of -56 ps, and the loop needed no RTL change. Every cell on the worst
 path was already SLVT, so the Vt mix had no more to give there.
 
+Clock tree
+~~~~~~~~~~
+
+On the netlist with the core-reset synchronizer the loop read -25.5 ps at placement
+and -37.0 ps after the tree. Its launch and capture registers sat on leaves that part
+near the root, so of the 5% OCV on about 285 ps of insertion delay only 9 ps came
+back as reconvergence pessimism. The grade's tree stage (``flow/g900/cts.tcl``) runs
+the common one and then moves 169 registers onto a branch of their own: the cleared
+bits, the granted-class, issued and sample registers, and the issue and release
+registers that the pick writes (grant entries, counting and waiting). The branch has
+a small tree of its own under one root buffer. The root is fed from a net one to three
+levels above the leaf nearest the registers, and its size and feed are those with the
+best setup slack at SS. Paths inside the loop then share all but the branch's last
+levels, and the branch is clocked about 30 ps after the producer bits and queue
+entries that feed the loop, whose outputs have slack to spare. After repair on the
+branch the tree stage read -5.4 ps and the routed layout +3.3 ps in the flow's
+extraction (``runs/2026-12-24-g900-loop-branch.rst``).
+
 Power grid
 ~~~~~~~~~~
 

@@ -69,10 +69,13 @@ floorplan-check: $(PLACED_DEF)
 
 # CLOCK TREE, ROUTING AND FINISH
 TIMING_SDC := $(LAYOUT_FUNC_SDC) $(LAYOUT_SHIFT_SDC)
+# A grade may take a tree stage of its own, which names the common one among its inputs.
+CTS_SCRIPT ?= cts
+CTS_INPUTS ?=
 ROUTED_DEF := $(LAYOUT_DIR)/12_finish.def
 ROUTED_NETLIST := $(LAYOUT_DIR)/12_finish.v
 
-$(eval $(call layout_stage,10_cts,cts,$(LAYOUT_DIR)/9_stitch.odb $(TIMING_SDC)))
+$(eval $(call layout_stage,10_cts,$(CTS_SCRIPT),$(LAYOUT_DIR)/9_stitch.odb $(TIMING_SDC) $(CTS_INPUTS)))
 $(eval $(call layout_stage,11_route,route,$(LAYOUT_DIR)/10_cts.odb $(TIMING_SDC)))
 $(eval $(call layout_stage,12_finish,finish,$(LAYOUT_DIR)/11_route.odb $(TIMING_SDC)))
 

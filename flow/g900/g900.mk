@@ -20,7 +20,8 @@ G900_MAKE = $(MAKE) SYNTH_DIR=$(G900_DIR)/synth RTL_FILES="$(ECO2_RTL_FILES)" SY
 	SYNTH_SETTINGS=$(G900_SYNTH_SETTINGS) \
 	LAYOUT_DIR=$(G900_LAYOUT_DIR) LAYOUT_FUNC_SDC=$(G900_SDC_DIR)/func.sdc LAYOUT_SHIFT_SDC=$(G900_SDC_DIR)/shift.sdc \
 	LAYOUT_CAPTURE_SDC=$(G900_SDC_DIR)/capture.sdc GRADE_SETTINGS=$(G900_SETTINGS) \
-	CHECK_DIR=$(G900_DIR)/checks EQ_DIR=$(BUILD)/eq-g900 GRADE_SCRIPTS=tools/g900_rc.tcl
+	CHECK_DIR=$(G900_DIR)/checks EQ_DIR=$(BUILD)/eq-g900 GRADE_SCRIPTS=tools/g900_rc.tcl \
+	CTS_SCRIPT=g900/cts CTS_INPUTS=flow/cts.tcl
 
 .PHONY: g900-synth g900-place g900-route g900 g900-floorplan-check g900-floorplan-check-routed g900-reference-check \
 	g900-eq-placed g900-eq
