@@ -141,7 +141,15 @@ METAL_SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml
 
 SIGNOFF_FLAGS :=
 
-signoff: all
+# Each database's part can also run alone, as make signoff-spare, since the whole
+# run takes longer than most working sessions; make signoff runs them all in order.
+.PHONY: signoff-base signoff-eco signoff-eco2 signoff-spare signoff-metal signoff-lp signoff-g900 signoff-views
+SIGNOFF_PARTS := signoff-base signoff-eco signoff-eco2 signoff-spare signoff-metal signoff-lp signoff-g900 signoff-views
+
+signoff:
+	for part in $(SIGNOFF_PARTS); do $(MAKE) $$part SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || exit 1; done
+
+signoff-base: all
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks SCAN_NETLIST=$(ROUTED_NETLIST) RESET_USE_NETLIST=$(ROUTED_NETLIST)
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(ROUTED_NETLIST) XPROP_NAME=base
@@ -150,24 +158,38 @@ signoff: all
 	$(MAKE) eq NETLIST=$(ROUTED_NETLIST) EQ_DIR=$(BUILD)/eq-routed
 	$(MAKE) clock-report floorplan-check
 	python3 checks/floorplan_check.py --def $(ROUTED_DEF)
+
+signoff-eco:
 	$(MAKE) eco eco-gds eco-measure
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-checks
 	$(MAKE) reset-use RESET_USE_NETLIST=$(ECO_NETLIST) RESET_USE_NAME=eco
+
+signoff-eco2:
 	$(MAKE) eco2-gds
 	signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) eco2-checks
+
+signoff-spare:
 	$(MAKE) spare spare-gds spare-picture
 	signoff run $(SPARE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) spare-checks
 	$(MAKE) reset-use RESET_USE_NETLIST=$(SPARE_NETLIST) RESET_USE_NAME=spare
+
+signoff-metal:
 	$(MAKE) metal
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) metal-checks
+
+signoff-lp:
 	$(MAKE) lp-spare
 	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) lp-checks
+
+signoff-g900:
 	$(MAKE) g900 g900-design
 	signoff run $(G900_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) g900-checks
+
+signoff-views:
 	$(MAKE) views views-eco2 views-g900 views-spare views-metal views-lp
