@@ -11,13 +11,12 @@ what it gets.
 Databases
 ---------
 
-We hand over six routed databases at 800 MHz with the same outline, pins and pin
-order. All of them carry the core-reset synchronizer of the APB side (*Sphene-SCH
-interface*, section Resets), which changed the RTL that they share, so each was built
-again and none shares a mask with release 1.5 or earlier. Silicon or masks made from
-those releases keep the counter-read hang under core reset that the synchronizer
-mends. The 900 MHz grade has not been built with the synchronizer, since its layout
-missed setup (900 MHz grade below), so it is not handed over.
+We hand over six routed databases at 800 MHz and the 900 MHz grade, all with the same
+outline, pins and pin order. All of them carry the core-reset synchronizer of the APB
+side (*Sphene-SCH interface*, section Resets), which changed the RTL that they share,
+so each was built again and none shares a mask with release 1.5 or earlier. Silicon or
+masks made from those releases keep the counter-read hang under core reset that the
+synchronizer mends.
 
 For a tape-out, the one to integrate is the metal-change database,
 ``sphene_sch_metal``: the single-issue function with ``CLASS_EN`` bit 5 (``DRAIN``,
@@ -126,11 +125,6 @@ stopped while the core stays out of reset.
 900 MHz grade
 ~~~~~~~~~~~~~
 
-The grade of release 1.3 was built before the core-reset synchronizer and has the
-counter-read hang under core reset. Its layout with the synchronizer missed setup by
-68.7 ps on global routes and was not routed (``runs/2026-12-23-core-reset-sync.rst``),
-so what follows describes the grade as released, not a database handed over now.
-
 The grade is a further database for a part whose core clock runs at 900 MHz. It has
 the function of the single-issue database, ``CLASS_EN`` bit 4 included, and the same
 outline, pins, pin order, supply pins, layers and macro places, so it drops into the
@@ -153,8 +147,11 @@ What differs for the top:
   (Port timing below).
 - The macros' via stacks have more cuts, so the block's own drop stays under its
   limit at the higher power. The M9 supply pins are unchanged.
-- The scan chains hold the same 7,756 flops in another order. Test patterns come
+- The scan chains hold the same 7,758 flops in another order. Test patterns come
   from the grade's own netlist.
+- The pick loop's registers sit on a clock branch of their own, clocked up to about
+  40 ps after the mean of the registers at SS. The insertion delay and skew below
+  include it.
 
 Its sign-off configuration is ``signoff/sphene_sch_900.toml``, and its views are written
 by ``make views-g900`` into ``build/views/g900``.
@@ -303,12 +300,12 @@ layout (``build/layout/reports/clock_12_finish.txt``) reads 300.7, 220.3 and
 174.9 ps with the flow's extraction, which the models carry. The ECO leaves the
 clock tree as it is.
 
-The 900 MHz grade has a tree of its own, of the same structure. Its sign-off
-(``runs/2026-12-22-g900-signoff.rst``) gives a mean arrival of 268 ps at SS, 199 ps
-at TT and 160 ps at FF, with 38.9 ps of skew over all registers and the port
-registers within 14.9 ps of the mean, and 125 ps for ``pclk`` at SS. The flow's clock
-report (``build/g900/layout/reports/clock_12_finish.txt``) reads 289.6, 213.8 and
-171.1 ps.
+The 900 MHz grade has a tree of its own, of the same structure, with the pick loop's
+registers on a branch of their own. Its sign-off (``runs/2026-12-24-signoff-all.rst``)
+gives a mean arrival of 270 ps at SS, 201 ps at TT and 162 ps at FF, with 55.0 ps of
+skew over all registers and the port registers within 38.7 ps of the mean, and 133 ps
+for ``pclk`` at SS. The flow's clock report
+(``build/g900/layout/reports/clock_12_finish.txt``) reads 293.2, 217.3 and 174.6 ps.
 
 Resets
 ------
@@ -388,8 +385,8 @@ the block's share of the 2.5%, measured from its M9 pins, and the drop of the
 core's grid down to those pins adds to them.
 
 Power at the sustained workload is 78.7 mW, of which 62.9 mW is in the macros
-(base sign-off, ``runs/2026-12-23-core-reset-sync.rst``). The 900 MHz grade of release
-1.3 drew 88.4 mW, of which 70.5 mW in the macros, with 0.9 mW assumed per macro. The macro figures rest on a typical-only view and are estimates,
+(base sign-off, ``runs/2026-12-23-core-reset-sync.rst``). The 900 MHz grade draws
+89.3 mW, of which 70.5 mW in the macros, with 0.9 mW assumed per macro. The macro figures rest on a typical-only view and are estimates,
 and the activity comes from a run without cell delays, so glitch power is left out.
 
 Test and scan

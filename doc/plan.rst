@@ -466,7 +466,7 @@ the supply pins, and the M8 straps keep their places and widths.
 Scan
 ~~~~
 
-Every flop except the six reset-synchronizer flops (7,756 in release 1.3) goes into
+Every flop except the six reset-synchronizer flops (7,758) goes into
 eight chains of 969 or 970, shifted at 100 MHz.
 
 Parts and databases

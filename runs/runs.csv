@@ -69,3 +69,6 @@ lp-m3,977197a,48,power revision with spares,57.4,0,4.05,0,0,,,far spare groups g
 g900-m3a,pre-ad0c805,48,900 MHz grade global route,-68.7,-3908.6,4.6,,,,,price of speed given as an environment variable: every figure as g900-m1; the router does not read it
 g900-m3,34d68db,48,900 MHz grade global route,-38.7,-264.2,5.3,0,,,53390,price of speed 20% of area per 1% of period in the grade's RC script: -25.5 ps at placement and -37.0 ps after the tree; not routed (limit -30 ps)
 ci-s13,c957a46,48,.ci/run,,,,,,,,empty HOME; passed in 2076 s beside sign-off runs
+g900-m4,pre-fc7d53e,48,900 MHz grade routed,3.3,0,1.5,0,0,8060.1,59522,pick loop's 169 registers on a clock branch of their own (root BUFx6f on clknet_leaf_16_clk): tree stage -37.0 to -5.4 ps and global routes -38.7 to -5.1 ps; sign-off's netlist reader stopped on a net and an instance both named loop_clock_root
+g900-m5,fc7d53e,48,900 MHz grade routed,3.3,0,1.5,0,0,8060.1,59522,branch net renamed loop_clock; same figures at every stage; trial sign-off +6.1 / +3.6 ps with 29 passed and faults 4 of 4, failing only record (release 1.3 figures); g900-checks pass
+ci-s14,a2f0680,48,.ci/run,,,,,,,,system paths only and empty HOME; passed in 1777 s beside make signoff; the run before on fc7d53e stopped at pip (PEP 668)
