@@ -178,7 +178,7 @@ What differs for the top:
 
 - Power over the workload's steady window is 66.5 mW at sign-off, against 79.1 mW for
   the metal-change database. With no traffic the project's own script gives 14.3 mW
-  against 70.4 mW (``runs/2026-12-24-hold-stage-and-spare-leaves.rst``). These rest on
+  against 70.4 mW (``runs/2026-12-24-signoff-all.rst``). These rest on
   the macro's typical-only view and are estimates.
 - The macro clock pins are clocked through their gates, up to 59.3 ps later than the
   payload input registers and 65.2 ps later than the issue registers at SS
@@ -224,10 +224,10 @@ The models are at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Ea
 is written in a session of its own from ``func.sdc`` less its ``set_driving_cell``
 line, because the model would otherwise count the clock port's driver into every
 arc. Each set is compared with the block at 120 setup, hold and clock-to-output
-figures over the three corners, and agrees within 0.7 ps for both databases, and
-within 0.94 ps for the power revision (the target fails beyond 5 ps). ``make views`` also checks the ports of every view
-against the RTL, the outline against the DEF and the pin sides and order against
-``pins/``.
+figures over the three corners. For the seven databases the largest difference lies
+between 0.58 and 0.87 ps (``runs/2026-12-24-signoff-all.rst``), and the target fails
+beyond 5 ps. ``make views`` also checks the ports of every view against the RTL, the
+outline against the DEF and the pin sides and order against ``pins/``.
 
 When the top times with the models, note that:
 
@@ -289,15 +289,15 @@ them.
 The port budgets count from the mean arrival of ``clk`` at the port registers, the
 registers behind the lane, writeback and credit inputs and ahead of ``dec*_ready``
 and the issue outputs. The clock tree puts them all on one sub-tree, and in the
-base sign-off they lay within 21.1 ps of the mean arrival.
+base sign-off they lay within 35.6 ps of the mean arrival.
 
 The top balances its tree to the block's ``clk`` pin against the block's insertion
-delay. The base sign-off (``runs/2026-12-21-signoff-base.rst``) gives a mean arrival
-of 278 ps at SS, with 48.0 ps of skew over all registers. The same run reads
-205 ps at TT and 163 ps at FF, and 155 ps for ``pclk`` at SS
+delay. The base sign-off (``runs/2026-12-24-signoff-all.rst``) gives a mean arrival
+of 266 ps at SS, with 55.5 ps of skew over all registers. The same run reads
+198 ps at TT and 159 ps at FF, and 122 ps for ``pclk`` at SS
 (``build/signoff/sphene_sch/report.json``). The flow's own clock report of that
-layout (``build/layout/reports/clock_12_finish.txt``) reads 300.7, 220.3 and
-174.9 ps with the flow's extraction, which the models carry. The ECO leaves the
+layout (``build/layout/reports/clock_12_finish.txt``) reads 288.3, 213.1 and
+170.4 ps with the flow's extraction, which the models carry. The ECO leaves the
 clock tree as it is.
 
 The 900 MHz grade has a tree of its own, of the same structure, with the pick loop's
@@ -369,14 +369,17 @@ Supply and power
 supply every 2.56 um over the full height. The block has no ring, and the top
 joins every strap from above.
 
-========  =======================================  =====  ======================================
-Database  Static drop, worst rail                  Limit  Run
-========  =======================================  =====  ======================================
-base      2.32%                                    2.5%   ``runs/2026-12-21-signoff-base.rst``
-ECO       2.32%                                    2.5%   ``runs/2026-12-21-eco-signoff.rst``
-900 MHz   1.44%, multi-cut macro stacks            2.5%   ``runs/2026-12-22-g900-grid.rst``
-revision  1.06%, multi-cut macro stacks            2.5%   ``runs/2026-12-23-lp-signoff.rst``
-========  =======================================  =====  ======================================
+========  =======================================  =====
+Database  Static drop, worst rail                  Limit
+========  =======================================  =====
+base      2.32%                                    2.5%
+ECO       2.32%                                    2.5%
+900 MHz   1.44%, multi-cut macro stacks            2.5%
+revision  1.06%, multi-cut macro stacks            2.5%
+========  =======================================  =====
+
+The figures are from the sign-offs of ``runs/2026-12-24-signoff-all.rst``; the
+multi-cut stacks came in with ``runs/2026-12-22-g900-grid.rst``.
 
 The drop is computed with each macro at its Liberty's internal power plus the
 assumed 0.8 mW, about 5.2 mW a macro (``runs/2026-12-21-first-signoff.rst``). That
@@ -385,9 +388,10 @@ the block's share of the 2.5%, measured from its M9 pins, and the drop of the
 core's grid down to those pins adds to them.
 
 Power at the sustained workload is 78.7 mW, of which 62.9 mW is in the macros
-(base sign-off, ``runs/2026-12-23-core-reset-sync.rst``). The 900 MHz grade draws
-89.3 mW, of which 70.5 mW in the macros, with 0.9 mW assumed per macro. The macro figures rest on a typical-only view and are estimates,
-and the activity comes from a run without cell delays, so glitch power is left out.
+(base sign-off, ``runs/2026-12-24-signoff-all.rst``). The 900 MHz grade draws
+89.3 mW, of which 70.5 mW in the macros, with 0.9 mW assumed per macro. The macro
+figures rest on a typical-only view and are estimates, and the activity comes from a
+run without cell delays, so glitch power is left out.
 
 Test and scan
 -------------

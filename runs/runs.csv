@@ -72,3 +72,5 @@ ci-s13,c957a46,48,.ci/run,,,,,,,,empty HOME; passed in 2076 s beside sign-off ru
 g900-m4,pre-fc7d53e,48,900 MHz grade routed,3.3,0,1.5,0,0,8060.1,59522,pick loop's 169 registers on a clock branch of their own (root BUFx6f on clknet_leaf_16_clk): tree stage -37.0 to -5.4 ps and global routes -38.7 to -5.1 ps; sign-off's netlist reader stopped on a net and an instance both named loop_clock_root
 g900-m5,fc7d53e,48,900 MHz grade routed,3.3,0,1.5,0,0,8060.1,59522,branch net renamed loop_clock; same figures at every stage; trial sign-off +6.1 / +3.6 ps with 29 passed and faults 4 of 4, failing only record (release 1.3 figures); g900-checks pass
 ci-s14,a2f0680,48,.ci/run,,,,,,,,system paths only and empty HOME; passed in 1777 s beside make signoff; the run before on fc7d53e stopped at pip (PEP 668)
+ci-s15,5e0b14f,48,.ci/run,,,,,,,,system paths only and empty HOME on a replaced machine; passed in 1035 s beside the grade's sign-off
+signoff-s15,5e0b14f,48,every database from an empty build folder and its sign-off,,,,,,,,layout figures as recorded (base-m2 eco-m2 eco2-h1 g900-m5 and the spare stages); make signoff's parts in turn; SIGNOFF PASS for all seven with own checks and views passing

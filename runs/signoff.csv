@@ -19,19 +19,19 @@ sphene_sch_900,bench_issues_per_cycle,2
 sphene_sch_900,bench_single_issues_per_cycle,1
 sphene_sch_900,bench_steady_end_ns,2570.3
 sphene_sch_900,bench_steady_start_ns,348.3
-sphene_sch_900,cell_area_um2,7659.6
+sphene_sch_900,cell_area_um2,8060.13
 sphene_sch_900,core_area_um2,16411.4
 sphene_sch_900,die_area_um2,16977.3
-sphene_sch_900,excepted_endpoints,284
+sphene_sch_900,excepted_endpoints,234
 sphene_sch_900,exceptions,15
-sphene_sch_900,hold_slack_ns,0.005408
+sphene_sch_900,hold_slack_ns,0.003638
 sphene_sch_900,max_delays_ns,1.111
 sphene_sch_900,period_ns,1.111
-sphene_sch_900,power_mw,88.3879
-sphene_sch_900,setup_slack_ns,0.008507
-sphene_sch_900,synth_cells,41617
-sphene_sch_900,timed_endpoints,49839
-sphene_sch_900,wire_length_um,585207
+sphene_sch_900,power_mw,89.2841
+sphene_sch_900,setup_slack_ns,0.006121
+sphene_sch_900,synth_cells,41555
+sphene_sch_900,timed_endpoints,49851
+sphene_sch_900,wire_length_um,618305
 sphene_sch_eco,bench_issues_per_cycle,2
 sphene_sch_eco,bench_steady_end_ns,2891.9
 sphene_sch_eco,bench_steady_start_ns,391.9
