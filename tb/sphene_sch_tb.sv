@@ -2437,9 +2437,74 @@ module sphene_sch_tb;
 
     $display("test mode: counter reads took %0d to %0d wait cycles", counter_waits_min, counter_waits_max);
 
+    // Counter reads cut by an APB reset or a core reset over one clk edge, one to four edges
+    // into the read, each followed, zero to two cycles after the cut read ends, by two reads at
+    // once. The APB reset leaves the counts as they are, and the core reset clears them.
+    for (int core = 0; core < 2; core++) begin
+      for (int cut = 1; cut <= 4; cut++) begin
+        for (int gap = 0; gap <= 2; gap++) begin
+          cut_counter_read(core, cut, gap);
+        end
+      end
+    end
+
     set_test_mode(1'b0);
     apb_expect(1'b0, AddrClassEn, 32'h0, 1'b0, 32'hf);
     check_all_counters();
+  endtask
+
+  // A counter read in test mode set up at once. No instruction flows, so every count holds
+  // still and is compared with the bench's count.
+  task automatic read_counter_on_clk(int k, int expect_waits, string after);
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    apb_transfer(1'b0, AddrCounters + 12'(4 * k), 32'h0, 24, rdata, error, done);
+    if (!done || error) begin
+      fail($sformatf("read of %s %s in test mode: done %b, pslverr %b", counter_name(k), after, done, error));
+    end else if (rdata != counter[k]) begin
+      fail($sformatf("read of %s %s in test mode gave %0d, the count is %0d", counter_name(k), after, rdata, counter[k]));
+    end else if (apb_waits < 6 || (expect_waits >= 0 && apb_waits != expect_waits)) begin
+      fail($sformatf("read of %s %s in test mode completed in access cycle %0d", counter_name(k), after, apb_waits + 1));
+    end
+  endtask
+
+  task automatic cut_counter_read(bit core, int cut, int gap);
+    string kind;
+    string after;
+    if (core) kind = "core";
+    else kind = "APB";
+    after = $sformatf("after a read cut by %s reset %0d edges into it, %0d cycles later", kind, cut, gap);
+    apb_step();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = AddrCounters + 12'(4 * (CountIssue + ClassInt));
+    apb_step();
+    apb_penable = 1'b1;
+    repeat (cut - 1) apb_step();
+    if (core) begin
+      @(posedge clk);
+      core_reset_request = 1;
+      @(negedge clk);
+      while (apb_pready !== 1'b1) apb_step();
+      if (apb_pslverr !== 1'b1) fail($sformatf("counter read met by core reset in test mode completed without pslverr"));
+      apb_step();
+      apb_idle();
+    end else begin
+      #0.2;
+      announce_enable(4'hf, $realtime, $realtime);
+      presetn = 1'b0;
+      apb_idle();
+      apb_step();
+      #0.2;
+      presetn = 1'b1;
+      apb_release_time = $realtime;
+    end
+    repeat (gap) apb_step();
+    read_counter_on_clk(CountOccupancy, -1, after);
+    read_counter_on_clk(CountDual, 10, {"at once ", after});
+    repeat (12) apb_step();
   endtask
 
   // APB MAP
