@@ -54,6 +54,8 @@ module sphene_sch_apb #(
   logic        read_pending;
   logic        snapshot_request;
   logic [ 3:0] snapshot_index;
+  logic [ 3:0] request_history;  // the request at the last four edges
+  logic        request_settled;
   logic        ready_reg;
   logic        error_reg;
   logic [31:0] read_data_reg;
@@ -134,13 +136,24 @@ module sphene_sch_apb #(
   end
 
   // SNAPSHOT REQUEST
-  // A new request waits for the acknowledge of the previous one to fall.
+  // A request withdrawn by a reset or a failed read is still answered, so a new
+  // request waits until that acknowledge has come and gone. With pclk at 100 MHz the
+  // acknowledge follows the request within two edges, which the resets outlast. In
+  // test_mode both sides run on clk and it follows five edges later, so a new request
+  // also waits for the request to have been low at the last five edges.
+  assign request_settled = !test_mode || request_history == 4'b0000;
+
+  always_ff @(posedge apb_clk) begin
+    request_history <= {request_history[2:0], snapshot_request};
+  end
+
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
       snapshot_request <= 1'b0;
     end else if (snapshot_taken || snapshot_failed) begin
       snapshot_request <= 1'b0;
-    end else if ((counter_read_start || read_pending) && !snapshot_ack_apb && !core_rst_seen) begin
+    end else if ((counter_read_start || read_pending) && request_settled && !snapshot_ack_apb
+                 && !core_rst_seen) begin
       snapshot_request <= 1'b1;
     end
   end
