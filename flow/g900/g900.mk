@@ -56,7 +56,7 @@ g900-floorplan-check-routed:
 # release 1.2, and the grade must match them exactly.
 G900_REFERENCE_DEF ?= $(G900_PLACED_DEF)
 
-g900-reference-check:
+g900-reference-check: $(PLACED_DEF)
 	$(G900_FLOORPLAN_CHECK) $(G900_REFERENCE_DEF) --reference $(PLACED_DEF)
 
 # EQUIVALENCE WITH THE PATCHED RTL
@@ -72,6 +72,7 @@ g900-eq: eco2-src
 G900_DESIGN := $(G900_DIR)/design.json
 
 $(G900_DESIGN): $(ECO2_SRC)/design.json flow/g900/grade_design.py
+	@mkdir -p $(dir $@)
 	python3 flow/g900/grade_design.py $< $@ --clock clk --period-ns 1.111 --sdc $(G900_SDC_DIR)/func.sdc
 
 .PHONY: g900-design
