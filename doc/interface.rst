@@ -400,10 +400,14 @@ Test mode
 With ``test_mode`` high, a clock mux moves the APB registers onto ``clk`` and the
 reset synchronizers are bypassed. A counter read then completes in the seventh
 ``clk`` cycle after its setup phase, or, if later, at the twelfth ``clk`` edge after
-the previous counter read completed. With ``scan_en`` high, every register but the
-reset synchronizers shifts on ``clk`` in eight chains from ``scan_in[n]`` to
-``scan_out[n]``. Clock gates pass the clock while ``scan_en`` is high. In the RTL,
-``scan_out`` is tied low and the chains are stitched in the layout.
+the previous counter read completed normally. After a counter read that ended with
+``apb_pslverr`` or that a reset cut, the next counter read completes in the seventh
+to twelfth ``clk`` cycle after its setup phase. A read held through the APB reset
+counts from the first edge that samples ``presetn`` high. With ``scan_en`` high,
+every register but the reset synchronizers shifts on ``clk`` in eight chains from
+``scan_in[n]`` to ``scan_out[n]``. Clock gates pass the clock while ``scan_en`` is
+high. In the RTL, ``scan_out`` is tied low and the chains are stitched in the
+layout.
 
 Pin order
 ---------

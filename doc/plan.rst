@@ -162,7 +162,11 @@ takes again at the next edge, or at a synchronizer's first stage (``make reset-u
 
 The ``CLASS_EN`` bits cross into ``clk`` through two-flop synchronizers. They are
 static in normal use. A counter value crosses into ``pclk`` as held data, qualified
-by the synchronized acknowledge of a four-phase handshake.
+by the synchronized acknowledge of a four-phase handshake. A request that a reset
+withdraws is still acknowledged, so a new request waits until that acknowledge has
+passed. With ``pclk`` at 100 MHz it follows within two ``pclk`` edges, which the
+resets outlast, and in test mode a new request waits for the request to have been
+low at the last five ``clk`` edges.
 
 Clock gates sit behind a wrapper around the kit's integrated clock gate, on the
 entry field registers, the lane registers and the issue registers. Their test
