@@ -83,19 +83,22 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placeme
 # Drivers that the ECO upsized and legalization then moved, by at most 2 um, since the
 # larger cell no longer fit on its old site.
 except = [
-  "_22773_", "load_slew23294", "load_slew23297", "load_slew23308", "load_slew23310",
-  "load_slew23311", "rebuffer113", "rebuffer127", "rebuffer183", "rebuffer23335", "rebuffer294",
-  "rebuffer35", "rebuffer364", "rebuffer366", "rebuffer374", "rebuffer4975", "rebuffer8182",
-  "rebuffer84", "rebuffer9355",
+  "load_slew22122", "load_slew22123", "load_slew22124", "load_slew22132", "load_slew22137",
+  "load_slew22138", "load_slew22141", "rebuffer10", "rebuffer121", "rebuffer13",
+  "rebuffer148", "rebuffer156", "rebuffer164", "rebuffer17417", "rebuffer17418",
+  "rebuffer180", "rebuffer214", "rebuffer247", "rebuffer293", "rebuffer309", "rebuffer315",
+  "rebuffer32", "rebuffer37", "rebuffer48", "rebuffer61", "rebuffer69", "rebuffer71",
+  "rebuffer8565", "rebuffer8568", "rebuffer9",
 ]
-reason = "the 19 upsized drivers that legalization moved next to their old sites; every other start cell stays where it was"
+reason = "the 30 upsized drivers that legalization moved next to their old sites; every other start cell stays where it was"
 
 # TARGETS OF THE ECO
-# At most 3% of the base's 55,363 instances added, removed, resized or moved.
+# At most 3% of the base's 53,997 instances (53,985 cells and 12 macros) added, removed,
+# resized or moved.
 [[goal]]
 figure = "cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 1660
+max = 1619
 
 # PLANTED FAULTS
 # Each is planted in a copy of the built layouts and caught by one of the own checks.
