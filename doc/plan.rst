@@ -355,11 +355,17 @@ came after release 1.1 and is implemented from synthesis to GDS in ``build/eco2`
   tree, and setup repaired once more on the legal places with margins of 15, 20 and
   30 ps at placement, after the tree and at routing, as in the power revision. Hold
   is repaired with 8 ps in hand.
-- A hold stage, ``eco/hold_eco.tcl``, then runs on a copy of the routed database
-  (``build/eco2/hold``): a delay cell goes in front of each hold end that the flow's
-  extraction reads under 4 ps, the new cells are legalized with every other cell
-  locked, and only their nets are routed again. Sign-off's extraction read one
-  scan-in pin 2.2 ps worse than the flow's, below zero, where the flow's read +0.8 ps.
+- A hold and transition stage, ``eco/hold_eco.tcl``, then runs on a copy of the
+  routed database (``build/eco2/hold``). The driver of each net whose transition the
+  flow's extraction reads over 198 ps, 90% of the 220 ps limit, is upsized, with
+  ``scan_en`` released from case analysis so that its buffer tree is timed too; the
+  layout's own repairs hold it constant and never see it. A delay cell goes in front
+  of each hold end that the flow's extraction reads under 4 ps. The new and upsized
+  cells are legalized with every other cell locked, only their nets are routed
+  again, and the stage stops if a pin is still over 220 ps after routing. Sign-off's
+  extraction read one scan-in pin 2.2 ps worse than the flow's, below zero, where the
+  flow's read +0.8 ps, and a clock gate's test enable pin at 229.9 ps where the
+  flow's, with ``scan_en`` released, read 240.6 ps.
 
 The database has its own configuration, ``signoff/sphene_sch_eco2.toml``, at the
 final figures. Until the core-reset synchronizer it was a functional ECO of ten cells

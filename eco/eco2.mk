@@ -62,10 +62,11 @@ eco2-place: eco2-synth
 eco2-route: eco2-place
 	$(ECO2_MAKE) picture route congestion-picture
 
-# HOLD STAGE
-# Delay cells at the hold ends that the flow's extraction reads under 4 ps, on a copy
-# of the routed database, as a scripted stage (eco/hold_eco.tcl). Sign-off's extraction
-# read one scan-in pin 2.2 ps worse than the flow's, below zero.
+# HOLD AND TRANSITION STAGE
+# Upsized drivers on the nets whose transition, with scan_en released, the flow's
+# extraction reads over 198 ps, and delay cells at the hold ends that it reads under
+# 4 ps, on a copy of the routed database, as a scripted stage (eco/hold_eco.tcl).
+# Sign-off's extraction read one scan-in pin 2.2 ps worse than the flow's, below zero.
 ECO2_HOLD_INPUTS := eco/hold_eco.tcl $(LAYOUT_COMMON) $(ECO2_SETTINGS) $(ECO2_LAYOUT_DIR)/12_finish.def $(ECO_SDC)
 ECO2_HOLD_ENV = env FLOW_HOME=$(FLOW_HOME) NETLIST=$(ECO2_SYNTH_NETLIST) LAYOUT_DIR=$(ECO2_HOLD_DIR) PIN_DIR=pins \
 	FUNC_SDC=$(ECO_SDC_DIR)/func.sdc SHIFT_SDC=$(ECO_SDC_DIR)/shift.sdc GRADE_SETTINGS=$(ECO2_SETTINGS) \

@@ -1,14 +1,19 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-# HOLD STAGE ON A ROUTED DATABASE
-# A delay cell goes in front of every hold end whose slack in the flow's extraction
-# lies under the target, at the end's data pin; the new cells are legalized with every
-# other cell locked, their nets are routed again and the rows are filled. Nothing
-# else changes: no cell is resized or moved and the clock network is untouched.
+# HOLD AND TRANSITION STAGE ON A ROUTED DATABASE
+# The driver of every net whose transition in the flow's extraction lies over the
+# target is upsized, and a delay cell goes in front of every hold end whose slack lies
+# under the target, at the end's data pin. The new and upsized cells are legalized
+# with every other cell locked, their nets are routed again and the rows are filled.
+# Nothing else changes: no other cell is resized or moved and the clock network is
+# untouched.
 #
-# The target covers the gap between the flow's extraction and sign-off's. On the
+# The targets cover the gap between the flow's extraction and sign-off's. On the
 # single-issue database the flow read +0.8 ps at FF on a scan-in pin where sign-off
-# read -1.4 ps.
+# read -1.4 ps. The routed layout's repairs time the scan enable tree with scan_en
+# held by case analysis, so they never see its transitions; this stage times them
+# with scan_en released, where the flow read 240.6 ps on a clock gate's test enable
+# pin for which sign-off read 229.9 ps against 220 ps.
 
 # SETTINGS
 set start_database [setting_from_environment START_DATABASE ""]
@@ -16,6 +21,8 @@ set stage [setting_from_environment STAGE 13_hold]
 set hold_target [setting_from_environment HOLD_TARGET 4]  ;# ps over the uncertainty, in the flow's extraction
 set hold_cell BUFx2_ASAP7_75t_R        ;# the kit's HB delay cells are xp cells, which the flow never uses
 set hold_passes 3
+set slew_margin 10                      ;# percent of the limit kept in hand for extraction
+set slew_passes 6
 if {$start_database eq ""} {
   error "START_DATABASE names no database"
 }
@@ -55,6 +62,94 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
+set sdc_file [open $func_sdc]
+if {![regexp {\nset_max_transition (\S+) } [read $sdc_file] match slew_limit]} {
+  error "$func_sdc sets no maximum transition"
+}
+close $sdc_file
+set slew_target [expr {$slew_limit * (100.0 - $slew_margin) / 100.0}]
+
+# The scan enable tree is constant in each mode, so its transitions are only timed
+# with scan_en released from case analysis.
+set scan_enable [get_ports $scan_enable_port]
+proc release_scan_enable {} {
+  set ::scan_enable_held {}
+  foreach {mode sdc} $::timing_modes {
+    set_mode $mode
+    dict set ::scan_enable_held $mode [sta::pin_case_logic_value [sta::get_port_pin $::scan_enable]]
+    unset_case_analysis $::scan_enable
+  }
+  set_mode func
+}
+proc hold_scan_enable {} {
+  dict for {mode value} $::scan_enable_held {
+    set_mode $mode
+    set_case_analysis $value $::scan_enable
+  }
+  set_mode func
+}
+
+# Nets with a pin over the transition target, scan_en released
+proc nets_over {target} {
+  set nets {}
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $target} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc worst_transition {} {
+  release_scan_enable
+  set worst 0.0
+  set over 0
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne ""} {
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $::slew_limit} {
+        incr over
+      }
+    }
+  }
+  hold_scan_enable
+  return [list $worst $over]
+}
+
+# The next larger drives of a cell's family in its threshold flavour, smallest first
+proc larger_masters {master_name} {
+  if {![regexp {^([A-Z0-9]+?)x(\d+)f?_ASAP7_75t_(R|L|SL)$} $master_name match family drive flavour]} {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x(\\d+)f?_ASAP7_75t_$flavour\$" $name match size] || $size <= $drive} {
+      continue
+    }
+    set kept 1
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $name]} {
+        set kept 0
+      }
+    }
+    if {$kept && [lsearch -exact -index 1 $sizes $name] < 0} {
+      lappend sizes [list $size $name]
+    }
+  }
+  set names {}
+  foreach entry [lsort -integer -index 0 $sizes] {
+    lappend names [lindex $entry 1]
+  }
+  return $names
+}
+
 proc report_state {step} {
   foreach {mode sdc} $::timing_modes {
     foreach corner $::repair_corners {
@@ -64,6 +159,8 @@ proc report_state {step} {
         [worst_slack -min -corner $scene] [total_negative_slack -min -corner $scene]]
     }
   }
+  lassign [worst_transition] worst over
+  puts [format "hold eco: %s, worst transition %.1f ps, %d pins over %.0f ps" $step $worst $over $::slew_limit]
 }
 
 # Hold ends under the target in any scene, with their worst slack
@@ -97,12 +194,13 @@ foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
 
-# Every cell but fill that was placed before the stage keeps its place; a cell that
-# moved stops the run at the step that moved it.
+# Every cell but fill and the upsized drivers that was placed before the stage keeps
+# its place; a cell that moved stops the run at the step that moved it.
+set upsized {}
 proc check_untouched {step} {
   set moved {}
   dict for {name place} $::start_places {
-    if {[string match FILLER* [dict get $::start_masters $name]]} {
+    if {[string match FILLER* [dict get $::start_masters $name]] || [dict exists $::upsized $name]} {
       continue
     }
     set inst [$::block findInst $name]
@@ -119,6 +217,46 @@ proc check_untouched {step} {
 file mkdir $layout_dir/reports
 remove_fillers
 global_route -start_incremental
+
+# TRANSITION
+# Drivers of the nets over the target are upsized one step a pass within their family
+# and threshold flavour. A net that no larger driver brings under the target stops the
+# run.
+release_scan_enable
+for {set pass 1} {$pass <= $slew_passes} {incr pass} {
+  set steps 0
+  foreach net_name [nets_over $slew_target] {
+    set driver NULL
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    set larger [larger_masters [[$driver getMaster] getName]]
+    if {[llength $larger] == 0} {
+      continue
+    }
+    # Cells of the clock tree are dont_touch and refuse the change.
+    if {[catch {replace_cell [get_cells [$driver getName]] [lindex $larger 0]}]} {
+      continue
+    }
+    puts [format "hold eco: transition pass %d, %s upsized to %s for net %s" $pass [$driver getName] [lindex $larger 0] $net_name]
+    dict set upsized [$driver getName] [lindex $larger 0]
+    incr steps
+  }
+  if {$steps == 0} {
+    break
+  }
+}
+set still [nets_over $slew_target]
+hold_scan_enable
+puts "hold eco: [dict size $upsized] drivers upsized, [llength $still] nets still over [format %.0f $slew_target] ps"
+if {[llength $still] > 0} {
+  error "nets still over the transition target after upsizing: [lrange $still 0 9]"
+}
 
 set hold_cells 0
 for {set pass 1} {$pass <= $hold_passes} {incr pass} {
@@ -150,7 +288,7 @@ dict for {name master} $start_masters {
   if {$inst eq "NULL" && ![string match FILLER* $master]} {
     error "the stage removed $name"
   }
-  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master && ![dict exists $upsized $name]} {
     error "the stage resized $name"
   }
 }
@@ -159,10 +297,13 @@ if {[llength $added] != $hold_cells} {
 }
 
 # LEGALIZATION
-# Start cells are locked, so only the delay cells move.
+# Start cells are locked, so only the delay cells and the upsized drivers move.
 set changed {}
 foreach inst $added {
   dict set changed [$inst getName] 1
+}
+foreach name [dict keys $upsized] {
+  dict set changed $name 1
 }
 foreach inst [$block getInsts] {
   if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -245,3 +386,7 @@ write_spef $layout_dir/$stage.spef
 report_state final
 set final [hold_ends]
 puts "hold eco: [dict size $final] ends under $hold_target ps after routing"
+lassign [worst_transition] worst over
+if {$over > 0} {
+  error [format "%d pins over %.0f ps of transition after routing, worst %.1f ps" $over $slew_limit $worst]
+}
