@@ -131,9 +131,9 @@ layout run that covers it.
        through every chain. Since the core-reset synchronizer the single-issue
        database is laid out afresh and its flops are stitched with all others, so
        the ECO's stitching (``eco/eco2.tcl``, commit f1f937d) is no longer built.
-       In the new layout both synchronizer stages of bit 4 lie in one chain, so the
-       fault now stitches the register bit in front of its synchronizer's first
-       stage, out of a chain of 970 into another of 970
+       In the present layout the register bit lies in a chain of 971 and the
+       synchronizer's first stage in one of 970, so the fault stitches the first
+       stage in front of the register bit, leaving chains of 969 and 972
    * - R13
      - low
      - The plan's fixed names listed only ``func`` and ``shift``, while the change

@@ -94,7 +94,7 @@ to_ns = "steady_end_ns"
 # Make is told (-o) not to rebuild the damaged file from its sources.
 [[fault]]
 name = "flop_beside_its_sibling"
-build = "python3 tests/faults/restitch_flop.py build/eco2/hold/13_hold.def --flop 'u_apb.class_enable\\[4\\]$_SDFFE_PP0P_' --ahead-of 'u_apb.u_class_en_sync.first_stage\\[4\\]$_SDFF_PP0_'"
+build = "python3 tests/faults/restitch_flop.py build/eco2/hold/13_hold.def --flop 'u_apb.u_class_en_sync.first_stage\\[4\\]$_SDFF_PP0_' --ahead-of 'u_apb.class_enable\\[4\\]$_SDFFE_PP0P_'"
 command = "make -o build/eco2/hold/13_hold.def eco2-floorplan-check"
 says = "are not balanced"
 needs = ["build/eco2/hold/13_hold.def", "build/layout/1_floorplan.def"]
