@@ -74,3 +74,6 @@ g900-m5,fc7d53e,48,900 MHz grade routed,3.3,0,1.5,0,0,8060.1,59522,branch net re
 ci-s14,a2f0680,48,.ci/run,,,,,,,,system paths only and empty HOME; passed in 1777 s beside make signoff; the run before on fc7d53e stopped at pip (PEP 668)
 ci-s15,5e0b14f,48,.ci/run,,,,,,,,system paths only and empty HOME on a replaced machine; passed in 1035 s beside the grade's sign-off
 signoff-s15,5e0b14f,48,every database from an empty build folder and its sign-off,,,,,,,,layout figures as recorded (base-m2 eco-m2 eco2-h1 g900-m5 and the spare stages); make signoff's parts in turn; SIGNOFF PASS for all seven with own checks and views passing
+layouts-s17,59bf9a1,48,every layout from an empty build folder,,,,,,,,base finish +68.8 / +19.8 ps (FF +7.1) with 53985 cells; ECO +64.8 / +4.46 ps and 55 touched; single-issue +52.6 / +8.45 ps; spares 634 635 651 cells; 900 MHz grade +10.4 / +2.7 ps
+eco2-h2,810eece,48,single-issue hold and transition stage on the routed layout,52.6,0,8.49,0,0,,56445,scan_en released: load_slew33922 upsized to BUFx3 (240.6 to 189.2 ps in the flow; sign-off had read 229.9 ps against 220); no delay cell
+ci-s17,bbd2342,48,.ci/run,,,,,,,,system paths only and empty HOME; passed in 973 s at low priority beside the base and ECO sign-offs
