@@ -64,10 +64,11 @@ The single-issue and metal-change databases are synthesized from the patched RTL
 (``eco/single_issue.patch``, and ``eco/drain.patch`` after it) and laid out with the
 final-figure constraints and the settings in ``flow/eco2/settings.tcl`` and
 ``flow/metal/settings.tcl``, in the outline, rows, macro places and pins of the
-base. The single-issue layout then takes a hold stage, ``eco/hold_eco.tcl`` on a
-copy of the routed database, which puts a delay cell in front of each hold end that
-the flow's extraction reads under 4 ps at FF (two scan-in pins) and routes only their
-nets again. Their netlists are proved equal to the patched RTL (``make eco2-eq``, and the
+base. The single-issue layout then takes a hold and transition stage,
+``eco/hold_eco.tcl`` on a copy of the routed database, which upsizes the driver of
+each net whose transition the flow's extraction reads over 198 ps with ``scan_en``
+released (one buffer of the scan enable tree), puts a delay cell in front of each
+hold end that it reads under 4 ps at FF (none), and routes only their nets again. Their netlists are proved equal to the patched RTL (``make eco2-eq``, and the
 spare stage's proof for the metal change), and the single-issue netlist with bit 4
 held at 0 equal to the ECO netlist (``make eq-held``). Their sign-off configurations
 are ``signoff/sphene_sch_eco2.toml`` and ``signoff/sphene_sch_metal.toml``. The
@@ -147,7 +148,7 @@ What differs for the top:
   (Port timing below).
 - The macros' via stacks have more cuts, so the block's own drop stays under its
   limit at the higher power. The M9 supply pins are unchanged.
-- The scan chains hold the same 7,758 flops in another order. Test patterns come
+- The scan chains hold the same 7,762 flops in another order. Test patterns come
   from the grade's own netlist.
 - The pick loop's registers sit on a clock branch of their own, clocked up to about
   40 ps after the mean of the registers at SS. The insertion delay and skew below
@@ -176,15 +177,16 @@ revision      ``make lp-spare``                                                `
 
 What differs for the top:
 
-- Power over the workload's steady window is 66.5 mW at sign-off, against 79.1 mW for
-  the metal-change database. With no traffic the project's own script gives 14.3 mW
-  against 70.4 mW (``runs/2026-12-24-signoff-all.rst``). These rest on
+- Power over the workload's steady window is 66.9 mW at sign-off, against 78.8 mW for
+  the metal-change database (``runs/2026-12-25-signoff-all.rst``). With no traffic
+  the project's own script gave 14.3 mW against 70.4 mW on the databases before the
+  test-mode mend (``runs/2026-12-24-signoff-all.rst``). These rest on
   the macro's typical-only view and are estimates.
-- The macro clock pins are clocked through their gates, up to 59.3 ps later than the
-  payload input registers and 65.2 ps later than the issue registers at SS
+- The macro clock pins are clocked through their gates, up to 38.9 ps later than the
+  payload input registers and 48.3 ps later than the issue registers at SS
   (``make lp-macro-clock``). The top sees only the
   block's ``clk`` pin, whose insertion delay is in the views.
-- The scan chains hold 7,826 flops in another order, with the revision's own 32
+- The scan chains hold 7,830 flops in another order, with the revision's own 32
   spare groups. Test patterns come from ``build/lp/spare/15_spare_chains.tsv``, and
   the spare map from ``build/lp/spare/15_spare_groups.tsv``. The gates' test enable is
   ``scan_en``, so every gated clock runs during shift.
@@ -225,7 +227,7 @@ is written in a session of its own from ``func.sdc`` less its ``set_driving_cell
 line, because the model would otherwise count the clock port's driver into every
 arc. Each set is compared with the block at 120 setup, hold and clock-to-output
 figures over the three corners. For the seven databases the largest difference lies
-between 0.58 and 0.87 ps (``runs/2026-12-24-signoff-all.rst``), and the target fails
+between 0.44 and 0.86 ps (``runs/2026-12-25-signoff-all.rst``), and the target fails
 beyond 5 ps. ``make views`` also checks the ports of every view against the RTL, the
 outline against the DEF and the pin sides and order against ``pins/``.
 
@@ -289,23 +291,23 @@ them.
 The port budgets count from the mean arrival of ``clk`` at the port registers, the
 registers behind the lane, writeback and credit inputs and ahead of ``dec*_ready``
 and the issue outputs. The clock tree puts them all on one sub-tree, and in the
-base sign-off they lay within 35.6 ps of the mean arrival.
+base sign-off they lay within 24.4 ps of the mean arrival.
 
 The top balances its tree to the block's ``clk`` pin against the block's insertion
-delay. The base sign-off (``runs/2026-12-24-signoff-all.rst``) gives a mean arrival
-of 266 ps at SS, with 55.5 ps of skew over all registers. The same run reads
-198 ps at TT and 159 ps at FF, and 122 ps for ``pclk`` at SS
+delay. The base sign-off (``runs/2026-12-25-signoff-all.rst``) gives a mean arrival
+of 275 ps at SS, with 52.6 ps of skew over all registers. The same run reads
+202 ps at TT and 160 ps at FF, and 139 ps for ``pclk`` at SS
 (``build/signoff/sphene_sch/report.json``). The flow's own clock report of that
-layout (``build/layout/reports/clock_12_finish.txt``) reads 288.3, 213.1 and
-170.4 ps with the flow's extraction, which the models carry. The ECO leaves the
+layout (``build/layout/reports/clock_12_finish.txt``) reads 298.7, 217.4 and
+171.9 ps with the flow's extraction, which the models carry. The ECO leaves the
 clock tree as it is.
 
 The 900 MHz grade has a tree of its own, of the same structure, with the pick loop's
-registers on a branch of their own. Its sign-off (``runs/2026-12-24-signoff-all.rst``)
-gives a mean arrival of 270 ps at SS, 201 ps at TT and 162 ps at FF, with 55.0 ps of
-skew over all registers and the port registers within 38.7 ps of the mean, and 133 ps
+registers on a branch of their own. Its sign-off (``runs/2026-12-25-signoff-all.rst``)
+gives a mean arrival of 259 ps at SS, 194 ps at TT and 158 ps at FF, with 52.6 ps of
+skew over all registers and the port registers within 21.5 ps of the mean, and 137 ps
 for ``pclk`` at SS. The flow's clock report
-(``build/g900/layout/reports/clock_12_finish.txt``) reads 293.2, 217.3 and 174.6 ps.
+(``build/g900/layout/reports/clock_12_finish.txt``) reads 279.6, 208.3 and 168.3 ps.
 
 Resets
 ------
@@ -378,7 +380,7 @@ ECO       2.32%                                    2.5%
 revision  1.06%, multi-cut macro stacks            2.5%
 ========  =======================================  =====
 
-The figures are from the sign-offs of ``runs/2026-12-24-signoff-all.rst``; the
+The figures are from the sign-offs of ``runs/2026-12-25-signoff-all.rst``; the
 multi-cut stacks came in with ``runs/2026-12-22-g900-grid.rst``.
 
 The drop is computed with each macro at its Liberty's internal power plus the
@@ -387,9 +389,9 @@ is well above the specification's assumption of 0.8 mW per macro. These figures 
 the block's share of the 2.5%, measured from its M9 pins, and the drop of the
 core's grid down to those pins adds to them.
 
-Power at the sustained workload is 78.7 mW, of which 62.9 mW is in the macros
-(base sign-off, ``runs/2026-12-24-signoff-all.rst``). The 900 MHz grade draws
-89.3 mW, of which 70.5 mW in the macros, with 0.9 mW assumed per macro. The macro
+Power at the sustained workload is 78.8 mW, of which 62.9 mW is in the macros
+(base sign-off, ``runs/2026-12-25-signoff-all.rst``). The 900 MHz grade draws
+89.4 mW, of which 70.5 mW in the macros, with 0.9 mW assumed per macro. The macro
 figures rest on a typical-only view and are estimates, and the activity comes from a
 run without cell delays, so glitch power is left out.
 
@@ -403,9 +405,9 @@ tester pins have 4.5 ns of input and output delay against the mean arrival, with
 BUFx2 driver and a 5 fF load.
 
 - Eight chains run from ``scan_in[n]`` to ``scan_out[n]``, balanced within one flop,
-  and cover every register but the six of the three reset synchronizers: 7,755 flops
-  in the base and ECO databases, 7,758 in the single-issue database, 7,823 in the
-  spare database and 7,826 in the metal-change database and the power revision,
+  and cover every register but the six of the three reset synchronizers: 7,759 flops
+  in the base and ECO databases, 7,762 in the single-issue database, 7,827 in the
+  spare database and 7,830 in the metal-change database and the power revision,
   whose spare flops sit in the chains too.
 - The chains are stitched by location after placement. The flops are cut into
   eight strips from west to east, chain 0 the westmost, and each chain runs through

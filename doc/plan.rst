@@ -476,7 +476,7 @@ the supply pins, and the M8 straps keep their places and widths.
 Scan
 ~~~~
 
-Every flop except the six reset-synchronizer flops (7,758) goes into
+Every flop except the six reset-synchronizer flops (7,759 in the base) goes into
 eight chains of 969 or 970, shifted at 100 MHz.
 
 Parts and databases
@@ -654,7 +654,8 @@ every row is idle, so the idle window gains far more. The project's own script
 measures both windows on both databases at sign-off's corner, parasitics and macro
 assumption (``make power-baseline``, ``make lp-power``): 14.3 mW idle against 70.4 mW,
 within the specification's 20 mW
-(``runs/2026-12-24-hold-stage-and-spare-leaves.rst``). The power rests on the
+(``runs/2026-12-24-hold-stage-and-spare-leaves.rst``, on the databases before the
+test-mode mend). The power rests on the
 macro's typical-only view and is an estimate.
 
 Proof

@@ -134,7 +134,7 @@ the routed DEF. ``signoff run --only faults -j 3`` then passed in its own output
 folder for the single-issue (4 of 4), spare (5 of 5), metal-change (4 of 4),
 power-revision (5 of 5) and 900 MHz (4 of 4) configurations, side by side.
 
-The remaining parts then ran in the same loop at 15ce831 from 08:08, each as
+The remaining parts then ran in a new loop of the same kind at 15ce831 from 08:08, each as
 ``make signoff-PART SIGNOFF_FLAGS="-j 14 --record"``, one after another, each part's
 own checks before the next part's sign-off. No other sign-off ran meanwhile. The
 base and ECO parts were not run again: 810eece and 15ce831 change only the
@@ -149,15 +149,31 @@ Part               Out    Verdict          Checks + faults          Setup / hold
 ``signoff-eco2``   08:42  PASS, 29 passed  1640 s + 352 s (4 of 4)  +59.8 / +8.11 ps  78.78 mW  exit 0
 ``signoff-spare``  09:23  PASS, 30 passed  1779 s + 353 s (5 of 5)  +58.4 / +2.57 ps  78.88 mW  exit 0
 ``signoff-metal``  09:59  PASS, 30 passed  1384 s + 414 s (4 of 4)  +51.5 / +2.37 ps  78.80 mW  exit 0
+``signoff-lp``     10:27  PASS, 29 passed   846 s + 405 s (5 of 5)  +61.4 / +2.75 ps  66.89 mW  see below
+``signoff-g900``   11:14  PASS, 29 passed   722 s + 473 s (4 of 4)  +20.5 / +3.30 ps  89.39 mW  exit 0
 =================  =====  ===============  =======================  ================  ========  ======
 
 "Out" is the time of the verdict (UTC). The base and ECO parts ran inside the
 ``make signoff`` at 8c1ff6b and their own checks passed before it moved on; the
 others each ended with the exit shown. The single-issue part's sign-off started at
-08:08 and the metal-change part's ended at 10:05.
+08:08 and the metal-change part's ended at 10:05. The power revision's part started
+at 10:05; its sign-off and every own check but the last had passed when the loop
+was stopped at 10:54 and ``make signoff-g900`` started beside it, so the grade's
+sign-off ran beside the power revision's power script, the last of its own checks
+(``make lp-power``, which first measures the metal-change database at the steady
+and idle windows in gate-level simulations). That script was still compiling the
+idle simulation when this record was written at about 11:30, so the power revision's
+part has no exit yet and its idle power was not measured on these databases.
+``make signoff-views`` ended with exit 0 at 11:20.
 
-At the time of this writing the power revision's part (from 10:05), then the
-grade's part and the views' part, were still running.
+The views were written ahead of their part, by ``make views views-eco2
+views-spare`` from 09:29 to 09:37 beside the metal-change sign-off and ``make
+views-metal views-lp views-g900`` from 10:36 to 10:38 beside the power revision's
+own checks, both at the lowest scheduling priority. Each set passed its views check
+(0 faults) and its timing-model check, 120 figures each, with largest differences
+of 0.71 (base), 0.70 (ECO), 0.75 (single-issue), 0.74 (spare), 0.86 (metal change),
+0.85 (power revision) and 0.44 ps (grade) against 5 ps. ``make signoff-views`` then
+found every view up to date.
 Sign-off's times are those it prints: the longest of its checks before ``goals``,
 then the planted faults.
 
@@ -180,6 +196,10 @@ sphene_sch_spare  ``spare/sphene_sch.gds``        3b8ef3f2c7b0e55c96db53dcc950aa
 sphene_sch_metal  ``metal/layout/12_finish.def``  c34dda2a7ad10b7e51715cdfaf6263d6356999e88901c9d16565e1bbfa4b094d
 sphene_sch_metal  ``metal/spare/15_spare.def``    981ef34613912e47caf5adabe5eed961e306d6e76524ec855f69783c2d80eb0a
 sphene_sch_metal  ``metal/spare/sphene_sch.gds``  c3ec93d732862004c179532ce6107f4a95eb5107c03025d13309bdde16772bd7
+sphene_sch_lp     ``lp/spare/15_spare.def``       70fc1ec7273eca862c2e3ed2cf6bfdda9eb11ebaff6eb6add5bba45824a126a1
+sphene_sch_lp     ``lp/spare/sphene_sch.gds``     a62ddd0ee078d9109187dc452fc2215a1101831bdbbb254ec65d21e52032b10e
+sphene_sch_900    ``g900/layout/12_finish.def``   68817dc84a64269404b9796bd326b909cfbbdc9dd675fa9f783826c7b49728d4
+sphene_sch_900    ``g900/layout/sphene_sch.gds``  e3f4a7a69596ac8ecd0a9c2d3fa20f246f474fb91fef162eed65e506f5b14eb1
 ================  ==============================  ================================================================
 
 Own checks
@@ -216,6 +236,21 @@ netlist and DEF, and all passed:
   outline's 12 of 12 macros and 709 of 709 pins in place; proof ``EQUIVALENT``; scan shift and capture of
   7,830 flops in chains of 978 and 979; unknown outputs none; SLVT 16.8%; hold
   buffers 2.58%; floorplan PASS; reset use PASS.
+- Power revision (``signoff-lp``): the same-row assertion check PASS; 651 instances
+  touched, 1.13% of 57,756; reach PASS, worst 23.19 um; leaves PASS, 65 spare flops;
+  macro gates PASS, 24 macro clock pins; macro clock pins at most 38.9 ps after
+  their input registers and 48.3 ps after the issue registers at SS; the gating
+  proofs (generic, paired and after reset) and the netlist proofs ``EQUIVALENT``;
+  scan shift and capture of 7,830 flops in chains of 978 and 979; unknown outputs
+  none; SLVT 21.4%; hold buffers 3.23%; floorplan PASS; the released outline's 12
+  of 12 macros and 709 of 709 pins in place; reset use PASS; the power script had not ended (above).
+- 900 MHz grade (``signoff-g900``): the routed netlist proved equal to the
+  single-issue RTL (``EQUIVALENT``); scan shift and capture of 7,762 flops in chains
+  of 970 and 971 (496,768 bits); unknown outputs none; SLVT 26.8% of 60,008 cells;
+  hold buffers 2.58%; capture timing by class at SS and FF with no end below zero;
+  floorplan PASS on the placed and routed DEF; the released outline's 12 of 12
+  macros and 709 of 709 pins in place; reset use PASS. The flow's clock report
+  (PASS, mean 279.6 ps at SS) was made with the layout.
 
 CI
 --
@@ -236,15 +271,23 @@ What this run is not
   mends of the single-issue database and its sign-off configuration.
 - The layouts were built before ``make signoff`` by the commands above, in the same
   clone, so ``make signoff`` found them up to date and did not rebuild them.
+- The power revision's part has not ended: its power script's run on these
+  databases is missing, and the grade's sign-off ran beside that part's own checks.
+- The views were written ahead of their part, by separate makes beside sign-offs.
 - It is not a release run: ``--release`` was not given.
+- The grade's worst transition is 218.2 ps against 220 ps, on scan enable pins of
+  the dependence matrix; the layout's repairs time the scan enable tree with
+  ``scan_en`` held, and no stage repairs it there.
 
 Report excerpts
 ---------------
 
-The verdicts so far, in the order of the runs::
+The verdicts, in the order of the runs::
 
   SIGNOFF PASS sphene_sch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
   SIGNOFF PASS sphene_sch_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
   SIGNOFF PASS sphene_sch_eco2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
   SIGNOFF PASS sphene_sch_spare: 30 passed; not applicable: antenna, rebuilt, levels, record
   SIGNOFF PASS sphene_sch_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+  SIGNOFF PASS sphene_sch_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+  SIGNOFF PASS sphene_sch_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record

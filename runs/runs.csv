@@ -44,7 +44,7 @@ xprop-netlist,f154c32,48,four-state netlists,,,,,,,,five reset scenarios on the 
 release-1.4-try1,8f2faca,48,make signoff --release (failed),,,,,,,,clean checkout: base/ECO/single-issue SIGNOFF PASS 30/31/31 with faults 4/4/5 and records 18/19/20; fourteen files bit for bit; grade bench failed the reset sweep's span check at 1.111 ns; fixed in aa1516d
 release-1.4-g900,aa1516d,48,GDS,-2.1,-2.1,4.6,0,0,7659.6,55753,same build: grade SIGNOFF PASS --release 30 passed; faults 4/4; record 19/19; sign-off +8.5 / +5.4 ps; g900-checks and views of all four exit 0
 spare-1,b931748,48,spare cells,+55.9,0,+3.7,0,0,7465.0,53419,32 groups of 16 spares on a staggered 25 um grid; first complete layout failed the reach (3244 matrix cells up to 31.8 um) until region groups joined the matrix region; reach 22.11 um; SIGNOFF PASS with record
-metal-1,c1f8a04,48,metal-only DRAIN,+55.9,0,+3.7,0,0,7465.0,53419,17 spares reconnected, 29 nets rerouted (547.4 um) with every other net held as special wiring; 0 cells added/removed/moved/resized; held proof fails at apb_prdata[5] with only the stages held
+metal-1,c1f8a04,48,metal-only DRAIN,+55.9,0,+3.7,0,0,7465.0,53419,"17 spares reconnected, 29 nets rerouted (547.4 um) with every other net held as special wiring; 0 cells added/removed/moved/resized; held proof fails at apb_prdata[5] with only the stages held"
 release-1.5,f6bdeb0,48,make signoff --release,+55.9,0,+3.7,0,0,7465.0,53419,clean checkout: all six configurations SIGNOFF PASS --release (30/31/31/30/31/32 passed; faults 4/4/5/4/5/4); every own check and view check passed; 3 h 20 min; fourteen release 1.4 files bit for bit
 ci-1.5,f6bdeb0,48,.ci/run,,,,,,,,empty HOME; passed in 940 s beside the release run
 lp-1,pre-149b103,48,power revision routed,+28.9,0,+5.3,0,0,7825.5,56756,flow figures; base repair settings; worst paths from the cleared registers through two or three hold buffers on their trunks; legalization took the tree's setup repair from +48.7 to +7.6 ps
@@ -63,17 +63,18 @@ lp-m1,0775b32,48,power revision with spares,64.5,0,6.1,0,0,7912.1,57342,released
 lp-m2,a6b2ee2,48,power revision with spares,64.5,0,6.1,0,0,,,spare flops on the ungated leaf whose buffer is nearest; partial sign-off clocks still FAIL 63.55 ps at 6 pins; reverted in aeb125c
 g900-m1,pre-0775b32,48,900 MHz grade global route,-68.7,-3908.6,7.5,,,,,stopped before detailed routing (limit -30 ps); worst path cleared[30] to memory_issued across leaves 46 ps apart
 g900-m2,pre-0775b32,48,900 MHz grade global route,-68.7,-3908.6,7.5,,,,,clock_max_skew 15: tree skew unchanged (46 ps); setting taken back
-ci-reset-sync,a1b2fd0,48,.ci/run,,,,,,,,empty HOME; passed in 2864 s beside sign-off runs; tree equal to 559c5c5; the run before on a6b2ee2 failed at bench-moved's gate-level check, which needs netlists that CI does not build
+ci-reset-sync,a1b2fd0,48,.ci/run,,,,,,,,"empty HOME; passed in 2864 s beside sign-off runs; tree equal to 559c5c5; the run before on a6b2ee2 failed at bench-moved's gate-level check, which needs netlists that CI does not build"
 eco2-h1,abfcb2f,48,single-issue hold stage on the routed layout,45.0,0,6.44,0,0,,58349,two delay cells at hold ends under 4 ps in the flow's extraction (one read -1.4 ps by sign-off); sign-off OPEN (bench coverage mutants gatesim open) at +54.8 / +6.1 ps
 lp-m3,977197a,48,power revision with spares,57.4,0,4.05,0,0,,,far spare groups g20 g21 g26 on clock buffers of their own (leaf reach 50 um); sign-off clocks 46.5 ps worst at TT
 g900-m3a,pre-ad0c805,48,900 MHz grade global route,-68.7,-3908.6,4.6,,,,,price of speed given as an environment variable: every figure as g900-m1; the router does not read it
 g900-m3,34d68db,48,900 MHz grade global route,-38.7,-264.2,5.3,0,,,53390,price of speed 20% of area per 1% of period in the grade's RC script: -25.5 ps at placement and -37.0 ps after the tree; not routed (limit -30 ps)
 ci-s13,c957a46,48,.ci/run,,,,,,,,empty HOME; passed in 2076 s beside sign-off runs
 g900-m4,pre-fc7d53e,48,900 MHz grade routed,3.3,0,1.5,0,0,8060.1,59522,pick loop's 169 registers on a clock branch of their own (root BUFx6f on clknet_leaf_16_clk): tree stage -37.0 to -5.4 ps and global routes -38.7 to -5.1 ps; sign-off's netlist reader stopped on a net and an instance both named loop_clock_root
-g900-m5,fc7d53e,48,900 MHz grade routed,3.3,0,1.5,0,0,8060.1,59522,branch net renamed loop_clock; same figures at every stage; trial sign-off +6.1 / +3.6 ps with 29 passed and faults 4 of 4, failing only record (release 1.3 figures); g900-checks pass
+g900-m5,fc7d53e,48,900 MHz grade routed,3.3,0,1.5,0,0,8060.1,59522,"branch net renamed loop_clock; same figures at every stage; trial sign-off +6.1 / +3.6 ps with 29 passed and faults 4 of 4, failing only record (release 1.3 figures); g900-checks pass"
 ci-s14,a2f0680,48,.ci/run,,,,,,,,system paths only and empty HOME; passed in 1777 s beside make signoff; the run before on fc7d53e stopped at pip (PEP 668)
 ci-s15,5e0b14f,48,.ci/run,,,,,,,,system paths only and empty HOME on a replaced machine; passed in 1035 s beside the grade's sign-off
 signoff-s15,5e0b14f,48,every database from an empty build folder and its sign-off,,,,,,,,layout figures as recorded (base-m2 eco-m2 eco2-h1 g900-m5 and the spare stages); make signoff's parts in turn; SIGNOFF PASS for all seven with own checks and views passing
 layouts-s17,59bf9a1,48,every layout from an empty build folder,,,,,,,,base finish +68.8 / +19.8 ps (FF +7.1) with 53985 cells; ECO +64.8 / +4.46 ps and 55 touched; single-issue +52.6 / +8.45 ps; spares 634 635 651 cells; 900 MHz grade +10.4 / +2.7 ps
 eco2-h2,810eece,48,single-issue hold and transition stage on the routed layout,52.6,0,8.49,0,0,,56445,scan_en released: load_slew33922 upsized to BUFx3 (240.6 to 189.2 ps in the flow; sign-off had read 229.9 ps against 220); no delay cell
 ci-s17,bbd2342,48,.ci/run,,,,,,,,system paths only and empty HOME; passed in 973 s at low priority beside the base and ECO sign-offs
+signoff-s17,15ce831,48,every database from an empty build folder and its sign-off,,,,,,,,base and ECO in a make signoff at 8c1ff6b; single-issue after its transition stage (eco2-h2) and rewritten planted fault; then spare metal power revision and grade part by part; SIGNOFF PASS for all seven; the power revision's power script had not ended
