@@ -164,6 +164,12 @@ sign-off ran beside the power revision's power script, the last of its own check
 and idle windows in gate-level simulations). That script was still compiling the
 idle simulation when this record was written at about 11:30, so the power revision's
 part has no exit yet and its idle power was not measured on these databases.
+To save time the part was stopped at 11:27, and the two halves of the script were
+started side by side: ``make power-baseline`` gave the metal-change database 78.79
+mW in the steady window and 70.29 mW idle (exit 0 at 11:50), and the power
+revision's own windows (``make -j2 power-report POWER_NAME=sphene_sch_lp`` with the
+revision's netlist, parasitics and design file) were still compiling their
+gate-level simulations when this record was last written, at 11:52.
 ``make signoff-views`` ended with exit 0 at 11:20.
 
 The views were written ahead of their part, by ``make views views-eco2
